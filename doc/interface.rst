@@ -308,13 +308,18 @@ A partial write reads the row, corrects it and merges the enabled bytes. Each
      - written back as
    * - no byte of the word enabled
      - the 72 bits as read, uncorrected
-   * - some byte enabled, read clean or corrected
+   * - all eight bytes enabled
+     - new data with a fresh check byte, whatever the word read as
+   * - one to seven bytes enabled, read clean or corrected
      - merged data with a fresh check byte
-   * - some byte enabled, read uncorrectable
+   * - one to seven bytes enabled, read uncorrectable
      - merged data with the fresh check byte inverted (poison)
 
-The inverted check byte gives a syndrome of ``8'hFF``. That has an even number
-of bits set, so the word always reads back as uncorrectable. A poison write sets
+The inverted check byte gives a syndrome of ``8'hFF`` whatever the data. That
+has an even number of bits set, so the word always reads back as uncorrectable
+and never as clean or corrected. A word whose eight bytes are all enabled keeps
+nothing of the old word, so it is never poisoned, and a row can be mended by
+partial writes that each cover whole words. A poison write sets
 the bank's sticky poison flag and records the bank and row in ``POISON`` (the
 first poison write after a clear is kept, and of banks that write poison in the
 same cycle the lowest is recorded). A word written by a full write is

@@ -175,7 +175,7 @@ def merge_partial(stored, data, enables):
         new_data = data >> (64 * word) & MASK64
         merged = (corrected & ~mask | new_data & mask) & MASK64
         check = ecc_encode(merged)
-        if status == UNCORRECTABLE:
+        if status == UNCORRECTABLE and word_enables != 0xFF:
             check ^= POISON_MASK
             poison = True
         words.append(merged)

@@ -17,6 +17,7 @@ module sb_rmw_merge (
     logic [63:0] merged;
     logic [7:0]  check;
     logic        enabled;
+    logic        replaced;
 
     // MERGE
     for (genvar byte_index = 0; byte_index < 8; byte_index++) begin : g_byte
@@ -31,8 +32,11 @@ module sb_rmw_merge (
     );
 
     // WRITE-BACK RULES
+    // A word with all eight bytes enabled keeps nothing of the old word, so its
+    // old status is ignored and it is written clean.
     assign enabled      = |byte_enable[8*word +: 8];
-    assign poison[word] = enabled & uncorrectable[word];
+    assign replaced     = &byte_enable[8*word +: 8];
+    assign poison[word] = enabled & ~replaced & uncorrectable[word];
 
     assign row[64*word +: 64]   = enabled ? merged : raw[64*word +: 64];
     assign row[256+8*word +: 8] = enabled ? check ^ (poison[word] ? POISON_MASK : 8'h00) : raw[256+8*word +: 8];
