@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work started, by
 working concrete cases through it. Each finding below names the failing case,
 its severity, the fix now in the design, and the test or run that covers it.
-The last column says where that cover stands.
+The last column says where that cover stands. Rows R12 to R15 come from a second
+review of the plan, worked the same way.
 
 .. list-table::
    :header-rows: 1
@@ -114,3 +115,53 @@ The last column says where that cover stands.
      - minor
      - The tile holds 64 KB, 8 KB a bank.
      - the specification's capacity table
+   * - R12
+     - A fixed poison check byte P gives the syndrome encode(data) XOR P, which
+       depends on the data. About 28% of poisoned words (73 of the 256
+       syndromes) would read back clean or corrected.
+     - serious
+     - None needed. The poison is the fresh check byte inverted, so the
+       syndrome is always ``8'hFF``, of even weight, whatever the data.
+     - random-data poison test in bench run ``+test=ecc`` passes
+   * - R13
+     - A word whose eight bytes are all written by a partial write was still
+       poisoned when it read uncorrectable, so good data was lost (power-up
+       contents, then partial writes with ``req_be`` 000000FF, 0000FF00,
+       00FF0000 and FF000000).
+     - serious
+     - A word with all eight bytes enabled is written clean with a fresh check
+       byte (``sb_rmw_merge``, and the interface document, Partial writes and
+       uncorrectable words).
+     - partial writes over random power-up contents in bench run
+       ``+test=ecc`` pass
+   * - R14
+     - The tag pipeline has its own reset synchroniser and pipeline on
+       ``rst_n``. If its credit counter leaves reset after the tile's first
+       credits, they are lost and the link runs short for good. A bench that
+       releases both sides together passes. A START while initial credits are
+       owed was also thought to lose them.
+     - serious
+     - The first credit stays at edge R+5, and the tag pipeline's counter must
+       count from edge R+6 for every phase of the release (interface document,
+       Credits, and integration notes, Clocks and resets). A two-flop
+       synchroniser and three register stages meet it. Credits owed at START
+       were already held over the test, so that part needs no change.
+     - bench run ``+test=reset_core`` passes (first credit at R+5, START right
+       after a reset). That START arrives only once all eight credits are out,
+       so the hold is not reached. The tag pipeline's reset depth is left to
+       chip integration.
+   * - R15
+     - ``ahb_hresetn`` for one cycle drops a code-store write whose request is
+       crossing. The ``clk`` side can still take it two ``clk`` edges after the
+       reset edge, and a transfer at the release edge reloaded the address
+       register, so the old data could land at the new address. The payload
+       registers were never reset, so the case as first put (payload cleared)
+       does not arise.
+     - serious
+     - The payload is loaded only when a request is sent. After the release no
+       request is sent for four ``hclk`` cycles or while the old acknowledge
+       shows, so an access in that window gets up to four more wait states
+       (interface document, Resets).
+     - bench run ``+test=reset_ahb`` passes. Its crossing has no wire delay,
+       so it cannot show the race, and no delay sweep of the crossing is in the
+       bench.

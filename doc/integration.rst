@@ -157,6 +157,14 @@ Clocks and resets
   low, since the flops behind the synchroniser reset synchronously. The
   testbench holds it low for eight ``clk`` cycles or more, and shorter pulses are
   untested. The same reset must clear the tag pipeline's link state.
+- The tag pipeline's credit counter must be out of reset in time to count a
+  ``req_credit`` pulse sampled at edge R+6, where R is the first ``clk`` edge at
+  which ``rst_n`` is high at the tile's pin, whatever the phase of the release.
+  A credit that the counter misses is lost until the next reset. The tag
+  pipeline's own synchroniser can take ``rst_n`` one edge after the tile's, so
+  a two-flop synchroniser may be followed by at most three register stages
+  before the counter. If ``rst_n`` can reach that synchroniser later than the
+  tile's pin, one stage fewer is allowed.
 - ``ahb_hresetn`` must be asserted and released synchronously to ``hclk`` by
   the system reset controller, within the AHB input budget. The slave has no
   synchroniser on it, because one would lose a transfer in the first cycle

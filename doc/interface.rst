@@ -184,16 +184,24 @@ none is lost when a request leaves while initial credits are still owed.
 
 There are eight credits. After a reset the tag pipeline holds none, and the
 tile returns all eight, one per cycle, once every stage behind the port (queue,
-issue, column and bank registers) is out of reset. If ``rst_n`` is first seen
-high at edge R, ``req_credit`` is first seen high at edge R+5, and a request
-sent in the cycle after it is served normally.
+issue, column and bank registers) is out of reset. Let R be the first ``clk``
+edge at which ``rst_n`` is high at the pin. Edge R+5 sets ``req_credit``, so
+the first pulse is sampled high at edge R+6, and a request captured at that
+edge is served normally. When ``rst_n`` rises just before edge R, the reset
+synchroniser may take it one edge later, and the first credit then moves one
+edge later too.
+
+The tag pipeline's credit counter must count a ``req_credit`` pulse sampled at
+edge R+6, for every phase of the release of ``rst_n``. A pulse that the counter
+misses while it is still in reset is lost, and the link then runs short of
+credits until the next reset. The integration notes (Clocks and resets) give
+the reset depth of the tag pipeline that meets this.
 
 The queue holds eight requests. A request that arrives while all eight entries
 are full and none leaves in that cycle is dropped and sets ``STATUS.OVERFLOW``.
 A conforming tag pipeline never causes this. A request seen while ``rst_n`` is
 low is dropped. One that arrives after ``rst_n`` rises but no later than the
-edge that sends the first credit is dropped and sets ``STATUS.OVERFLOW``. A
-request in the cycle of the first credit pulse is served.
+edge that sends the first credit is dropped and sets ``STATUS.OVERFLOW``.
 
 Ordering and latency
 ~~~~~~~~~~~~~~~~~~~~
@@ -773,8 +781,8 @@ Resets
        outputs; a test is abandoned
      - SRAM contents, code stores, ``SIG_EXP``, the AHB slave
    * - ``ahb_hresetn`` alone
-     - the AHB slave and its side of the crossing
-     - all ``clk`` domain state
+     - the AHB slave and the request of the crossing
+     - all ``clk`` domain state, the address and data of the crossing
 
 ``rst_n`` must stay low for at least eight ``clk`` cycles with ``clk``
 running, because the core's flops reset synchronously. ``rst_n`` is also the
@@ -786,14 +794,25 @@ the SRAM, and a partial write caught between its read and its write-back leaves
 the row as it was. Credits come back as described under Credits.
 
 While ``ahb_hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is
-OKAY. A transfer started in the first ``hclk`` cycle after release is accepted
-and completes normally. A transfer in progress when ``ahb_hresetn`` falls is
-abandoned. Its write may or may not take effect in the ``clk`` domain. While the
-``clk`` domain is in reset, every access but ``ID`` gets an ERROR response, and
-an access under way when ``rst_n`` falls completes with OKAY if the ``clk``
-domain had already answered, else with ERROR. OKAY always means that the
-access took effect, and ERROR that it did not. An access that starts 16 or more
-``hclk`` cycles after ``rst_n`` rises is answered normally.
+OKAY. A transfer in progress at the first ``hclk`` edge that sees
+``ahb_hresetn`` low is abandoned without a response. An abandoned write takes
+effect whole, with its own address and data, or not at all, and it never changes
+another register. An abandoned read changes nothing.
+
+``ahb_hreadyout`` stays high after the release. A transfer whose address phase
+is taken at the release edge (the first ``hclk`` edge that sees ``ahb_hresetn``
+high) is accepted. ``ID`` reads and ERROR responses are answered as usual. An
+access to a ``clk`` domain register that starts at the release edge or at one
+of the next three ``hclk`` edges is accepted and completes normally, with up to
+four wait states more than usual, because the slave sends nothing into the
+``clk`` domain until an abandoned request can no longer be taken there.
+Accesses that start later are answered as usual.
+
+While the ``clk`` domain is in reset, every access but ``ID`` gets an ERROR
+response, and an access under way when ``rst_n`` falls completes with OKAY if
+the ``clk`` domain had already answered, else with ERROR. OKAY always means
+that the access took effect, and ERROR that it did not. An access that starts
+16 or more ``hclk`` cycles after ``rst_n`` rises is answered normally.
 
 Scan
 ----

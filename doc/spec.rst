@@ -314,8 +314,27 @@ Clocks and resets
   depth, and each bank registers its reset once more. Functional flops use
   synchronous reset, because ASAP7 has no scan flop with an asynchronous reset.
   The initial credits go out only once the banks are out of reset.
+- The tag pipeline takes the same ``rst_n`` through a synchroniser of its own,
+  and the two can take the release one edge apart. Its credit counter must
+  therefore count from a stated edge (R+6 in the interface document, Credits).
+  We keep the first credit at the first edge at which every stage behind the
+  port is out of reset. A later first credit would only move the number in that
+  rule, and R+6 already allows the tag pipeline the tile's own reset depth, a
+  two-flop synchroniser and three register stages. Initial credits still owed
+  at START are held over the test and sent after it, so a test cannot lose them
+  either.
 - ``ahb_hresetn`` is released synchronously to ``hclk`` by the system, so it is
   a synchronous input timed with the AHB budget and has no synchroniser.
+- ``ahb_hresetn`` drops the crossing request at once, but the ``clk`` side can
+  still take that request up to two ``clk`` edges after the reset edge, and its
+  acknowledge can stay up for three more edges, with every crossing path within
+  its 1 ns bound. The payload registers therefore have no reset and are loaded
+  only when a request is sent. After the release the slave sends no request for
+  four ``hclk`` cycles, nor while the old acknowledge shows in its synchroniser.
+  In the worst case the old acknowledge has gone from the synchroniser input
+  2 ns before it could be taken for the answer to a new request, and the payload
+  stays put for 8 ns after the old request was last taken, so the dropped write
+  lands whole or not at all.
 - Clock gates (ICG cells behind ``sb_clock_gate``, test enable from
   ``scan_en``) gate the fail-log entries, the code stores, the queue entries and
   the wide data registers.

@@ -40,6 +40,8 @@ module sb_ahb_slave (
   logic        ack_sync;
   logic        ready_sync;
   logic [2:0]  guard;
+  logic [7:0]  address_held;   // address phase, until the launch
+  logic        write_held;
 
   // SYNCHRONISERS
   sb_sync u_ack_sync (
@@ -70,10 +72,10 @@ module sb_ahb_slave (
                    || (word_index[9:4] == 6'(ADDR_NANOCODE >> 6));
 
   // HANDSHAKE GUARD
-  // A new request waits for the guard and for a low acknowledge. After an
-  // hresetn alone the clk side may still be finishing the abandoned
-  // handshake, and its acknowledge can show in ack_sync until the third hclk
-  // edge after the request fell.
+  // After an hresetn alone the clk side may still capture and acknowledge the
+  // request that the reset dropped. Its acknowledge can reach ack_sync as late
+  // as the fourth hclk edge after the request fell, so a new request waits for
+  // the guard and for a low acknowledge, and nothing else moves the payload.
   logic launch;
 
   always_ff @(posedge hclk) begin
@@ -154,14 +156,20 @@ module sb_ahb_slave (
   end
 
   // REQUEST FIELDS
-  // Held from the address phase, write data from the data phase, both stable
-  // while x_req is high.
+  // The crossing payload is loaded only at a launch and has no reset. A
+  // transfer taken at the release edge of hresetn must not disturb the
+  // address of a dropped request that the clk side is still capturing.
   always_ff @(posedge hclk) begin
     if (transfer) begin
-      x_addr  <= ahb_haddr[9:2];
-      x_write <= ahb_hwrite;
+      address_held <= ahb_haddr[9:2];
+      write_held   <= ahb_hwrite;
     end
+  end
+
+  always_ff @(posedge hclk) begin
     if (launch) begin
+      x_addr  <= address_held;
+      x_write <= write_held;
       x_wdata <= ahb_hwdata;
     end
   end
