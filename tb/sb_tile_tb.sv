@@ -44,6 +44,7 @@ module sb_tile_tb;
   localparam logic [31:0] TILE_ID = 32'h5342_0100;
   localparam real         HCLK_HALF_NS = 1.003;
   localparam real         HCLK_OFFSET_NS = 0.37;
+  localparam int          TAG_COUNT_EDGE = 6;   // first edge after R at which the tag pipeline counts credits
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -95,10 +96,26 @@ module sb_tile_tb;
     forever #(clk_period_ns / 2.0) clk = !clk;
   end
 
+  // A stretch set while hclk is high lengthens the next low phase once, to move hclk against clk.
+  real hclk_stretch_ns = 0.0;
+  real clk_rise_ns = 0.0;
+
   initial begin
+    real half;
     #(HCLK_OFFSET_NS);
-    forever #(HCLK_HALF_NS) hclk = !hclk;
+    forever begin
+      half = HCLK_HALF_NS;
+      if (!hclk) begin
+        half += hclk_stretch_ns;
+        hclk_stretch_ns = 0.0;
+      end
+      #(half);
+      hclk = !hclk;
+    end
   end
+
+  always @(posedge clk)
+    clk_rise_ns = $realtime;
 
   always @(posedge clk) begin
     edge_count <= edge_count + 1;
@@ -228,7 +245,8 @@ module sb_tile_tb;
     return status;
   endfunction
 
-  // Words without an enabled byte keep their raw 72 bits, and an enabled uncorrectable word is poisoned.
+  // Words without an enabled byte keep their raw 72 bits. An uncorrectable word with one to seven bytes
+  // enabled is poisoned, and one with all eight enabled is written clean.
   function automatic void row_merge(input logic [287:0] row, input logic [255:0] data, input logic [31:0] enables,
                                     output logic [287:0] merged, output bit poison);
     logic [63:0] word_data;
@@ -244,7 +262,7 @@ module sb_tile_tb;
         if (enables[8 * word + lane])
           word_data[8 * lane +: 8] = data[64 * word + 8 * lane +: 8];
       check = ecc_encode(word_data);
-      if (status == 2) begin
+      if (status == 2 && enables[8 * word +: 8] != 8'hFF) begin
         check = ~check;
         poison = 1'b1;
       end
@@ -423,6 +441,19 @@ module sb_tile_tb;
   bit credits_may_stop = 1'b0;      // a START is under way while credits are owed
   bit credits_stopped = 1'b0;
   int last_capture = 0;
+  int tag_release_after = 0;        // credit pulses set before this edge after R are lost to the tag pipeline
+  int credits_lost = 0;
+
+  // One request at a set edge while the link model stands aside, and what came back for it.
+  bit           probe_active = 1'b0;
+  int           probe_capture = -1;
+  logic [2:0]   probe_bank = '0;
+  logic [7:0]   probe_row = '0;
+  int           probe_returns = 0;
+  int           probe_credits = 0;
+  int           probe_return_edge = 0;
+  logic [255:0] probe_data = '0;
+  logic [7:0]   probe_ecc = '0;
 
   logic done_last = 1'b0;
 
@@ -561,6 +592,21 @@ module sb_tile_tb;
     end
   endfunction
 
+  function automatic void probe_cycle(int now);
+    if (req_credit === 1'b1)
+      probe_credits++;
+    if (ret_valid === 1'b1) begin
+      probe_returns++;
+      probe_return_edge = now;
+      probe_data = ret_data;
+      probe_ecc = ret_ecc;
+    end
+    req_valid = now + 1 == probe_capture;
+    req_op = OP_READ;
+    req_bank = probe_bank;
+    req_row = probe_row;
+  endfunction
+
   function automatic void link_cycle();
     int now;
     bit credit;
@@ -581,6 +627,10 @@ module sb_tile_tb;
       if ((!power_on || rst_low_edges >= 10) && (ret_data !== '0 || ret_ecc !== '0))
         fail("ECC", $sformatf("ret_data or ret_ecc not zero while ret_valid is low, rst_n low for %0d edges", rst_low_edges));
       req_valid = 1'b0;
+      return;
+    end
+    if (probe_active) begin
+      probe_cycle(now);
       return;
     end
 
@@ -636,6 +686,10 @@ module sb_tile_tb;
     end
 
     // REQUEST DRIVE
+    if (credit && now < int'(release_edge) + tag_release_after) begin
+      credits_lost++;
+      credit = 1'b0;
+    end
     if (credit && eager_credits) begin
       tag_credits++;
       credits_seen++;
@@ -1055,6 +1109,20 @@ module sb_tile_tb;
 
   task automatic clk_wait(input int cycles);
     repeat (cycles) @(negedge clk);
+  endtask
+
+  // Returns at a rising edge of hclk that follows a rising edge of clk by delay_ns.
+  task automatic hclk_align(input real delay_ns);
+    real next_rise;
+    real target;
+    @(posedge hclk);
+    #(0.1);
+    next_rise = $realtime - 0.1 + 2.0 * HCLK_HALF_NS;
+    target = clk_rise_ns + delay_ns;
+    while (target < next_rise)
+      target += clk_period_ns;
+    hclk_stretch_ns = target - next_rise;
+    @(posedge hclk);
   endtask
 
   // STATUS
@@ -1813,8 +1881,107 @@ module sb_tile_tb;
       check_log_word(bank, 7 - bank, 15, bank % 2 == 0);
   endtask
 
+  // PLANTED ROWS
+  // Every row of every bank gets raw pseudo-random contents, the background moving on each row.
+  function automatic void random_rows_program();
+    clear_program();
+    program_nano[0] = nanocode_word(1, 1, 0, 3, 0, 1);
+    program_micro[0] = microcode_word(2, 0, 16'(random_next()));
+    program_micro[1] = microcode_word(2, 1, 16'(random_next()));
+    program_micro[2] = microcode_word(2, 3, 255);
+    program_micro[3] = microcode_call(0, 0, 1, 0);
+    program_micro[4] = microcode_word(5, 0, 16'(random_next()) | 16'h1);
+    program_micro[5] = microcode_loop(0, 3);
+  endfunction
+
+  // Banks 4 to 7 take rows 0 to 63 for whole-word writes and 64 to 127 for narrow ones, banks 0 to 3
+  // take rows 0 to 191 for the double-bit errors.
+  function automatic int planted_bank(int step, int row);
+    return step == 1 ? row % 4 : 4 + row % 4;
+  endfunction
+
+  function automatic int planted_first_row(int step);
+    return step == 2 ? 64 : 0;
+  endfunction
+
+  function automatic int planted_rows(int step);
+    return step == 1 ? 192 : 64;
+  endfunction
+
+  function automatic int planted_count(int step, int status);
+    int count;
+    count = 0;
+    for (int row = planted_first_row(step); row < planted_first_row(step) + planted_rows(step); row++)
+      for (int word = 0; word < 4; word++)
+        if (word_status(shadow[planted_bank(step, row) * 256 + row], word) == status)
+          count++;
+    return count;
+  endfunction
+
+  // Step 0: four partial writes a row, each enabling exactly one whole word, mend the row.
+  // Step 1: one byte over each word with a double-bit error poisons it whatever its data.
+  // Step 2: one to seven bytes over each uncorrectable word poison it.
+  // Returns the number of words aimed at.
+  function automatic int push_planted_writes(int step);
+    int bank;
+    int aimed;
+    logic [287:0] value;
+    logic [7:0] syndrome;
+    logic [31:0] enables;
+    aimed = 0;
+    for (int row = planted_first_row(step); row < planted_first_row(step) + planted_rows(step); row++) begin
+      bank = planted_bank(step, row);
+      value = shadow[bank * 256 + row];
+      if (step == 0) begin
+        for (int word = 0; word < 4; word++)
+          push_partial(bank, row, random_data(), 32'hFF << (8 * ((word + row) % 4)));
+        if (row % 4 == 0)
+          push_read(bank, row);
+        aimed += 4;
+        continue;
+      end
+      enables = '0;
+      for (int word = 0; word < 4; word++) begin
+        syndrome = value[256 + 8 * word +: 8] ^ ecc_encode(value[64 * word +: 64]);
+        if (step == 1 && syndrome != 8'h00 && $countones(syndrome) % 2 == 0) begin
+          enables[8 * word + random_below(8)] = 1'b1;
+          aimed++;
+        end
+        if (step == 2 && word_status(value, word) == 2) begin
+          enables[8 * word +: 8] = 8'hFF >> (1 + (row + word) % 7);
+          aimed++;
+        end
+      end
+      if (enables != '0)
+        push_partial(bank, row, random_data(), enables);
+      if (enables != '0 && row % 3 == 0)
+        push_read(bank, row);
+    end
+    return aimed;
+  endfunction
+
+  function automatic void push_planted_reads(int step);
+    for (int row = planted_first_row(step); row < planted_first_row(step) + planted_rows(step); row++)
+      push_read(planted_bank(step, row), row);
+  endfunction
+
+  function automatic void judge_planted_step(int step, int aimed);
+    string what;
+    what = step == 0 ? "whole-word writes" : step == 1 ? "one byte over double-bit errors" : "narrow writes";
+    $display("note: planted rows, %s: %0d words written, %0d now read uncorrectable", what, aimed, planted_count(step, 2));
+    if (step == 0 && planted_count(step, 0) != 4 * planted_rows(step))
+      fail("Tests", "bench model leaves words unclean after whole-word writes");
+    if (step == 0 && expect_poison_valid)
+      fail("Tests", "bench model records poison for whole-word writes");
+    if (step == 1 && aimed < 300)
+      fail("Tests", $sformatf("only %0d planted double-bit errors", aimed));
+    if (step != 0 && (aimed == 0 || !expect_poison_valid))
+      fail("Tests", $sformatf("no poison write among the %s", what));
+  endfunction
+
   task automatic test_ecc();
     int cycles;
+    int aimed;
     int bank;
     int row;
     int uncorrectable;
@@ -1886,13 +2053,16 @@ module sb_tile_tb;
     clk_wait(10);
     check_poison_state();
 
-    // every syndrome in every word of every bank, from pseudo-random rows written raw
-    for (int round = 0; round < 3; round++) begin
+    // every syndrome in every word of every bank, from pseudo-random rows written raw, the last
+    // round with a new background on every row
+    for (int round = 0; round < 4; round++) begin
       clear_program();
       program_nano[0] = nanocode_word(1, 1, 0, 3, round == 1, 1);
       program_micro[0] = microcode_word(2, 0, 16'h9E37 * (round + 1));
       program_micro[1] = microcode_word(2, 1, 16'h79B9 ^ (16'h1111 * round));
       program_micro[2] = microcode_call(0, 0, 256, 1);
+      if (round == 3)
+        random_rows_program();
       run_array_program($sformatf("syndrome sweep %0d", round));
       read_touched_rows();
     end
@@ -1914,6 +2084,21 @@ module sb_tile_tb;
     if (!expect_poison_valid)
       fail("Tests", "no uncorrectable word found in bank 3");
     check_poison_state();
+
+    // rows of the last sweep round, most words uncorrectable
+    reg_write(ADDR_CTRL, CTRL_CLEAR);
+    clk_wait(10);
+    $display("note: %0d of %0d planted words uncorrectable before the whole-word writes", planted_count(0, 2), 4 * planted_rows(0));
+    if (planted_count(0, 2) * 2 < 4 * planted_rows(0))
+      fail("Tests", "fewer than half of the planted words are uncorrectable");
+    for (int step = 0; step < 3; step++) begin
+      aimed = push_planted_writes(step);
+      link_drain("partial writes over planted rows");
+      push_planted_reads(step);
+      link_drain("planted rows read back");
+      judge_planted_step(step, aimed);
+      check_poison_state();
+    end
   endtask
 
   // FUNCTIONAL TEST
@@ -2030,6 +2215,96 @@ module sb_tile_tb;
     check_status_idle("Starting and ending");
     reg_write(ADDR_CTRL, CTRL_CLEAR);
     check_status_idle("Starting and ending");
+
+    // a single read stepped across the arrival of START
+    load_idle_program(40);
+    probe_bank = 3'd6;
+    probe_row = 8'd9;
+    push_write(6, 9, random_data());
+    link_drain("row for the START probe");
+    for (int phase = 0; phase < 2; phase++)
+      start_probe_sweep(phase == 0 ? 0.3 : 0.8);
+    core_reset_assert();
+    core_reset_release(8);
+  endtask
+
+  // START AGAINST ONE REQUEST
+  // One read is captured at a set edge around the arrival of a START write, with hclk at a set phase
+  // and a core reset before each step. The outcome is 0 when the read was served and START taken,
+  // 1 when START was refused and the read served, and 2 when START was taken and the read dropped.
+  task automatic start_probe_step(input real phase_ns, input int offset, output int outcome);
+    logic [31:0] status;
+    logic [255:0] data;
+    logic [7:0] ecc;
+    bit refused;
+    core_reset_assert();
+    core_reset_release(8);
+    link_drain("reset before a START probe");
+    hclk_wait(18);
+    row_decode(shadow[int'(probe_bank) * 256 + int'(probe_row)], data, ecc);
+    probe_returns = 0;
+    probe_credits = 0;
+    hclk_align(phase_ns);
+    probe_capture = int'(edge_count) + offset;
+    probe_active = 1'b1;
+    hclk_wait(4);
+    next_fail = 1'b0;
+    next_fail_known = 1'b1;
+    window_stable = 1'b1;
+    ahb_set(0, 1'b1, ADDR_CTRL, CTRL_START);
+    ahb_run(1);
+    refused = ahb_list_error[0];
+    if (!refused)
+      wait_done(2000, "START against one request");
+    while (int'(edge_count) < probe_capture + 16)
+      @(negedge clk);
+    probe_active = 1'b0;
+    reg_read(ADDR_STATUS, status);
+    outcome = refused ? 1 : status[STATUS_LINK_ERR] ? 2 : 0;
+    if (refused && status[STATUS_LINK_ERR])
+      fail("Starting and ending", $sformatf("LINK_ERR set by a read at offset %0d that met a refused START", offset));
+    if (outcome == 2 && (probe_returns != 0 || probe_credits != 0))
+      fail("Starting and ending", $sformatf("read at offset %0d dropped for LINK_ERR still gave %0d returns and %0d credits",
+           offset, probe_returns, probe_credits));
+    if (outcome != 2 && (probe_returns != 1 || probe_credits != 1))
+      fail("Starting and ending", $sformatf("read at offset %0d, START %s: %0d returns and %0d credits, expected one each",
+           offset, refused ? "refused" : "taken", probe_returns, probe_credits));
+    else if (outcome != 2 && (probe_return_edge != probe_capture + 8 || probe_data !== data || probe_ecc !== ecc))
+      fail("Starting and ending", $sformatf("read at offset %0d, START %s: returned after %0d cycles with %h, ecc %02h",
+           offset, refused ? "refused" : "taken", probe_return_edge - probe_capture, probe_data, probe_ecc));
+  endtask
+
+  // Over the offsets the outcomes must run 0, then 1, then 2, and each must occur. The last refused
+  // offset is the edge at which the clk domain takes the write, since a read captured there is seen at
+  // the pins and one captured a cycle later is dropped.
+  task automatic start_probe_sweep(input real phase_ns);
+    int outcome;
+    int previous;
+    int first_refused;
+    int last_refused;
+    int first_dropped;
+    previous = 0;
+    first_refused = -1;
+    last_refused = -1;
+    first_dropped = -1;
+    for (int offset = 2; offset < 28; offset++) begin
+      start_probe_step(phase_ns, offset, outcome);
+      if (outcome < previous)
+        fail("Starting and ending", $sformatf("hclk phase %.2f ns: outcome %0d at offset %0d after outcome %0d",
+             phase_ns, outcome, offset, previous));
+      if (outcome == 1 && first_refused < 0)
+        first_refused = offset;
+      if (outcome == 1)
+        last_refused = offset;
+      if (outcome == 2 && first_dropped < 0)
+        first_dropped = offset;
+      previous = outcome;
+    end
+    $display("note: hclk phase %.2f ns: START refused for reads at offsets %0d to %0d, read dropped from %0d",
+             phase_ns, first_refused, last_refused, first_dropped);
+    if (first_refused <= 2 || first_dropped < 0 || first_dropped != last_refused + 1)
+      fail("Starting and ending", $sformatf("hclk phase %.2f ns: no clean boundary between served, refused and dropped reads",
+           phase_ns));
   endtask
 
   // FAIL LOG
@@ -2097,6 +2372,8 @@ module sb_tile_tb;
     generator_window = 1'b0;
   endtask
 
+  real release_phase = 0.13;            // rst_n rises this share of a period after a falling clk edge
+
   // rst_n leaves every clk domain register at its reset value
   function automatic void core_reset_expectations();
     clear_expected_logs();
@@ -2110,7 +2387,7 @@ module sb_tile_tb;
 
   task automatic core_reset_release(input int hold_cycles);
     clk_wait(hold_cycles);
-    #(clk_period_ns * 0.13);
+    #(clk_period_ns * release_phase);
     rst_n = 1'b1;
     core_reset_expectations();
   endtask
@@ -2135,6 +2412,8 @@ module sb_tile_tb;
     int credits_before;
     int attempts;
     int owed_at_start;
+    int held;
+    int held_most;
     init_rows(0, 0, 32);
     init_rows(1, 3, 16);
     init_rows(4, 7, 2);
@@ -2248,32 +2527,79 @@ module sb_tile_tb;
       fail("Credits", $sformatf("%0d credits after a reset and one read, expected %0d", credits_seen - credits_before, CREDITS + 1));
     check_status_idle("Credits");
 
-    // START as soon as the core answers after a reset, while initial credits may still be owed
-    load_idle_program(40);
-    core_reset_assert();
-    core_reset_release(8);
-    credits_before = credits_seen;
-    next_fail = 1'b0;
-    next_fail_known = 1'b1;
-    window_stable = 1'b0;
-    credits_may_stop = 1'b1;
-    attempts = 0;
-    do begin
-      ahb_set(0, 1'b1, ADDR_CTRL, CTRL_START);
-      ahb_run(1);
-      attempts++;
-    end while (ahb_list_error[0] && attempts < 40);
-    if (!test_running) begin
-      fail("Resets", "START not accepted 40 attempts after the release of rst_n");
-      credits_may_stop = 1'b0;
+    // the tag pipeline counts credits only from edge R+6, rst_n rising at four phases up to just before
+    // edge R, then requests at full rate
+    tag_release_after = TAG_COUNT_EDGE - 1;
+    for (int trial = 0; trial < 4; trial++) begin
+      release_phase = trial == 3 ? 0.499 : 0.05 + 0.15 * real'(trial);
+      core_reset_assert();
+      for (int index = 0; index < 200; index++)
+        if (index % 3 == 0)
+          push_write(1 + index % 3, index % 16, random_data());
+        else
+          push_read(index % 8, index % 2);
+      core_reset_release(8);
+      clk_wait(2);
+      while (int'(edge_count) < int'(release_edge) + 40)
+        @(negedge clk);
+      base = sent_count;
+      clk_wait(150);
+      $display("note: rst_n up %.3f ns before edge R, tag pipeline counting from R+%0d: %0d credits lost, %0d requests in 150 cycles",
+               clk_period_ns * (0.5 - release_phase), TAG_COUNT_EDGE, credits_lost, sent_count - base);
+      if (credits_lost != 0)
+        fail("Credits", $sformatf("%0d initial credits sampled before edge R+%0d", credits_lost, TAG_COUNT_EDGE));
+      if (sent_count - base != 150)
+        fail("Ordering and latency", $sformatf("%0d requests in 150 cycles after a reset, one per cycle required", sent_count - base));
+      tag_credits += credits_lost;
+      credits_lost = 0;
+      link_drain("stream after a reset");
     end
-    owed_at_start = CREDITS - (credits_seen - credits_before);
-    $display("note: START answered %0d edges after release, on attempt %0d, %0d initial credits owed",
-             int'(edge_count) - int'(release_edge), attempts, owed_at_start);
-    wait_done(2000, "START right after a reset");
-    link_drain("initial credits after a test");
-    if (credits_seen - credits_before != CREDITS)
-      fail("Credits", $sformatf("%0d credits after a reset and a test, expected %0d", credits_seen - credits_before, CREDITS));
+    release_phase = 0.13;
+    tag_release_after = 0;
+
+    // START written as early as the pins allow after a reset, at four hclk phases and three leads,
+    // the last trials with clk slowed to 8 ns, so that START may be taken while initial credits are owed
+    load_idle_program(40);
+    held_most = 0;
+    for (int trial = 0; trial < 16; trial++) begin
+      clk_period_ns = trial < 12 ? 1.0 : 8.0;
+      core_reset_assert();
+      credits_before = credits_seen;
+      next_fail = 1'b0;
+      next_fail_known = 1'b1;
+      window_stable = 1'b0;
+      credits_may_stop = 1'b1;
+      attempts = 0;
+      fork
+        core_reset_release(8);
+        begin
+          hclk_align(clk_period_ns * real'(trial % 4) / 4.0 + 0.1);
+          hclk_wait(trial / 4 % 3);
+          do begin
+            ahb_set(0, 1'b1, ADDR_CTRL, CTRL_START);
+            ahb_run(1);
+            attempts++;
+          end while (ahb_list_error[0] && attempts < 80);
+        end
+      join
+      if (!test_running) begin
+        fail("Resets", "START not accepted 80 attempts after the release of rst_n");
+        credits_may_stop = 1'b0;
+      end
+      owed_at_start = CREDITS - (credits_seen - credits_before);
+      wait_done(2000, "START right after a reset");
+      held = CREDITS - (credits_seen - credits_before);
+      if (held > held_most)
+        held_most = held;
+      $display("note: clk %.0f ns, START answered %0d edges after release, %0d initial credits owed then, %0d sent after the test",
+               clk_period_ns, start_edge - int'(release_edge), owed_at_start, held);
+      link_drain("initial credits after a test");
+      if (credits_seen - credits_before != CREDITS)
+        fail("Credits", $sformatf("%0d credits after a reset and a test, expected %0d", credits_seen - credits_before, CREDITS));
+    end
+    $display("note: at most %0d initial credits held over a test", held_most);
+    clk_period_ns = 1.0;
+    clk_wait(2);
     push_read(2, 7);
     link_drain("read after the test");
     expect_latency(8, "read after a test that held the initial credits");
@@ -2281,9 +2607,86 @@ module sb_tile_tb;
   endtask
 
   // FABRIC RESET
+  logic [31:0] code_expected [0:47];
+  logic [31:0] code_written [0:47];
+  bit          code_either [0:47];     // a write cut by a fabric reset may or may not have landed
+  int          cut_count = 0;          // writes cut before their answer
+  int          landed_count = 0;       // of those, writes that took effect
+
+  function automatic logic [11:0] code_address(int word);
+    return word < 32 ? ADDR_MICROCODE + 12'(4 * word) : ADDR_NANOCODE + 12'(4 * (word - 32));
+  endfunction
+
+  function automatic logic [31:0] code_value(int word, longint unsigned value);
+    return word < 32 ? 32'(value) : {16'b0, 16'(value)};
+  endfunction
+
+  logic [31:0] kept_value [0:4];
+  int          first_waits_most = 0;
+  int          usual_waits_most = 0;
+
+  // Registers that no write of the sweep addresses
+  function automatic logic [11:0] kept_address(int index);
+    case (index)
+      0: return ADDR_CTRL;
+      1: return ADDR_GEN_CREDITS;
+      2: return ADDR_DIAG_SEL;
+      3: return ADDR_SIG_EXP_LO;
+      default: return ADDR_SIG_EXP_HI;
+    endcase
+  endfunction
+
+  function automatic void judge_first_access(int first, int word);
+    int last;
+    last = first == 0 ? 0 : 1;
+    if (first == 1 && (ahb_list_error[0] || ahb_list_rdata[0] !== TILE_ID || ahb_list_waits[0] != 0))
+      fail("Resets", "ID read at the release of ahb_hresetn not answered as usual");
+    if (first == 2 && (!ahb_list_error[0] || ahb_list_waits[0] != 1))
+      fail("Resets", "unmapped write at the release of ahb_hresetn not answered ERROR as usual");
+    if (!ahb_list_done[last] || ahb_list_error[last])
+      fail("Resets", $sformatf("write of code word %0d %0d hclk edges after the release of ahb_hresetn not answered OKAY",
+           word, first));
+    if (ahb_list_waits[last] > first_waits_most)
+      first_waits_most = ahb_list_waits[last];
+  endfunction
+
+  // Each word holds its last answered value, or the value of a write cut by the reset, and nothing else.
+  function automatic void judge_code_words(int batch, int phase);
+    int word;
+    logic [31:0] data;
+    if (batch == 3) begin
+      for (int index = 0; index < 5; index++)
+        if (ahb_list_error[index] || ahb_list_rdata[index] !== kept_value[index])
+          fail("Resets", $sformatf("register %03h reads %08h after fabric resets at hclk phase %0d, expected %08h",
+               kept_address(index), ahb_list_rdata[index], phase, kept_value[index]));
+      return;
+    end
+    for (int index = 0; index < 16; index++) begin
+      if (ahb_list_waits[index] > usual_waits_most)
+        usual_waits_most = ahb_list_waits[index];
+      word = 16 * batch + index;
+      data = ahb_list_rdata[index];
+      if (ahb_list_error[index])
+        fail("Resets", $sformatf("read of code word %0d answered ERROR", word));
+      else if (data !== code_expected[word] && !(code_either[word] && data === code_written[word]))
+        fail("Resets", $sformatf("code word %0d reads %08h after a fabric reset at hclk phase %0d, expected %08h%s",
+             word, data, phase, code_expected[word],
+             code_either[word] ? $sformatf(" or %08h", code_written[word]) : ""));
+      if (code_either[word] && data === code_written[word] && data !== code_expected[word])
+        landed_count++;
+      code_expected[word] = data;
+      code_either[word] = 1'b0;
+    end
+  endfunction
+
   task automatic test_reset_ahb();
     logic [31:0] data;
     int abandoned;
+    int phase;
+    int cut;
+    int word;
+    int other;
+    int first;
     init_rows(0, 7, 4);
 
     // clk domain state that the fabric reset must keep
@@ -2372,6 +2775,71 @@ module sb_tile_tb;
     link_drain("traffic during fabric resets");
     check_status_idle("Resets");
     read_back_rows(0, 7, 4);
+
+    // code-store writes cut by a fabric reset, over 20 hclk phases and ten reset edges each
+    for (int index = 0; index < 48; index++)
+      code_expected[index] = code_value(index, random_next());
+    for (int batch = 0; batch < 3; batch++) begin
+      for (int index = 0; index < 16; index++)
+        ahb_set(index, 1'b1, code_address(16 * batch + index), code_expected[16 * batch + index]);
+      ahb_run(16);
+    end
+    for (int index = 0; index < 5; index++)
+      ahb_set(index, 1'b0, kept_address(index), '0);
+    ahb_run(5);
+    for (int index = 0; index < 5; index++)
+      kept_value[index] = ahb_list_rdata[index];
+    for (int step = 0; step < 220; step++) begin
+      phase = step / 11;
+      cut = step % 11;
+      if (cut == 10) begin
+        for (int batch = 0; batch < 4; batch++) begin
+          for (int index = 0; index < 16; index++)
+            ahb_set(index, 1'b0, batch < 3 ? code_address(16 * batch + index) : kept_address(index), '0);
+          ahb_run(batch < 3 ? 16 : 5);
+          judge_code_words(batch, phase);
+        end
+        continue;
+      end
+      word = phase % 2 * 24 + (phase * 10 + cut) % 24;
+      code_written[word] = code_value(word, random_next());
+      hclk_align(clk_period_ns * (real'(phase) + 0.5) / 20.0);
+      ahb_set(0, 1'b1, code_address(word), code_written[word]);
+      fork
+        ahb_run(1);
+        begin
+          hclk_wait(cut + 1);
+          ahb_hresetn = 1'b0;
+        end
+      join
+      if (ahb_list_done[0] && ahb_list_error[0])
+        fail("Resets", $sformatf("code word %0d write answered ERROR before the fabric reset", word));
+      code_either[word] = !ahb_list_done[0];
+      if (ahb_list_done[0])
+        code_expected[word] = code_written[word];
+      else
+        cut_count++;
+      // the release edge takes a code write, or an ID read or an unmapped write ahead of it
+      hclk_wait((phase + cut) % 3);
+      other = (word + 12) % 48;
+      code_expected[other] = code_value(other, random_next());
+      code_either[other] = 1'b0;
+      first = (phase + cut) % 3;
+      ahb_set(0, 1'b0, ADDR_ID, '0);
+      if (first == 2)
+        ahb_set(0, 1'b1, 12'h030, 32'hFFFF_FFFF);
+      ahb_set(first == 0 ? 0 : 1, 1'b1, code_address(other), code_expected[other]);
+      ahb_release_first = 1'b1;
+      ahb_run(first == 0 ? 1 : 2);
+      judge_first_access(first, other);
+    end
+    $display("note: 200 code-store writes met a fabric reset, %0d cut before their answer, %0d of these took effect",
+             cut_count, landed_count);
+    $display("note: clk domain accesses from the release edge on took up to %0d wait states, %0d otherwise",
+             first_waits_most, usual_waits_most);
+    if (first_waits_most > usual_waits_most + 4)
+      fail("Resets", $sformatf("an access at the release of ahb_hresetn took %0d wait states, %0d usual", first_waits_most,
+           usual_waits_most));
   endtask
 
   // AHB-LITE
