@@ -15,13 +15,18 @@ design_files = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.l
 
 export FLOW_HOME PROJECT_ROOT
 
-.PHONY: bank bank-synth bank-floorplan bank-pdn bank-place bank-check bank-early bank-clean
+.PHONY: bank bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-route bank-final bank-views bank-check \
+	bank-early bank-clean
 
 # BANK
 BANK_BUILD := $(BUILD)/bank
 BANK_RTL   := $(addprefix $(PROJECT_ROOT)/,$(call design_files,$(PROJECT_ROOT)/designs/bank.json))
 BANK_SDC   := $(PROJECT_ROOT)/flow/constraints/bank/func.sdc
 BANK_SYNTH := $(BANK_BUILD)/synth/1_synth.odb
+BANK_FLOW  := $(PROJECT_ROOT)/flow/bank
+BANK_ASAP7 := $(PROJECT_ROOT)/flow/common/asap7.tcl
+BANK_VIEW  := $(BANK_BUILD)/views
+BANK_VIEWS := $(addprefix $(BANK_VIEW)/sb_bank,.lef _slow.lib _typical.lib _fast.lib .v .gds)
 
 BANK_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/bank/config.mk \
@@ -35,12 +40,16 @@ BANK_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(ASAP7_DONT_USE)"
 
-bank: bank-place bank-check
+bank: bank-views bank-check
 
 bank-synth: $(BANK_SYNTH)
 bank-floorplan: $(BANK_BUILD)/1_floorplan.odb
 bank-pdn: $(BANK_BUILD)/2_pdn.odb
 bank-place: $(BANK_BUILD)/3_place.odb
+bank-cts: $(BANK_BUILD)/4_cts.odb
+bank-route: $(BANK_BUILD)/5_2_route.odb
+bank-final: $(BANK_BUILD)/6_final.gds
+bank-views: $(BANK_VIEWS)
 
 $(BANK_SYNTH): $(BANK_RTL) $(BANK_SDC) $(PROJECT_ROOT)/flow/bank/config.mk
 	mkdir -p $(BANK_BUILD)/logs
@@ -59,8 +68,59 @@ $(BANK_BUILD)/1_floorplan.odb: $(BANK_SYNTH) $(PROJECT_ROOT)/flow/bank/floorplan
 $(BANK_BUILD)/2_pdn.odb: $(BANK_BUILD)/1_floorplan.odb $(PROJECT_ROOT)/flow/bank/pdn.tcl
 	$(BANK_STAGE) $(PROJECT_ROOT)/flow/bank/pdn.tcl
 
-$(BANK_BUILD)/3_place.odb: $(BANK_BUILD)/2_pdn.odb $(PROJECT_ROOT)/flow/bank/place.tcl $(PROJECT_ROOT)/flow/common/asap7.tcl $(BANK_SDC)
+$(BANK_BUILD)/3_place.odb: $(BANK_BUILD)/2_pdn.odb $(PROJECT_ROOT)/flow/bank/place.tcl $(PROJECT_ROOT)/flow/bank/scan_stitch.tcl $(PROJECT_ROOT)/flow/common/asap7.tcl $(BANK_SDC)
 	$(BANK_STAGE) $(PROJECT_ROOT)/flow/bank/place.tcl
+
+$(BANK_BUILD)/4_cts.odb: $(BANK_BUILD)/3_place.odb $(BANK_FLOW)/cts.tcl $(BANK_FLOW)/reports.tcl $(BANK_ASAP7) $(BANK_SDC)
+	$(BANK_STAGE) $(BANK_FLOW)/cts.tcl
+
+$(BANK_BUILD)/5_1_grt.odb: $(BANK_BUILD)/4_cts.odb $(BANK_FLOW)/global_route.tcl $(BANK_FLOW)/reports.tcl $(BANK_ASAP7) $(BANK_SDC)
+	$(BANK_STAGE) $(BANK_FLOW)/global_route.tcl
+
+$(BANK_BUILD)/5_2_route.odb: $(BANK_BUILD)/5_1_grt.odb $(BANK_FLOW)/detail_route.tcl
+	$(BANK_STAGE) $(BANK_FLOW)/detail_route.tcl
+
+# The final stage also writes 6_final.def, 6_final.v and 6_final.spef.
+$(BANK_BUILD)/6_final.odb: $(BANK_BUILD)/5_2_route.odb $(BANK_FLOW)/final.tcl $(BANK_FLOW)/reports.tcl $(BANK_ASAP7) $(BANK_SDC)
+	$(BANK_STAGE) $(BANK_FLOW)/final.tcl
+
+# GDS
+# The technology file names its LEFs relative to the DEF's folder, and a DEF streamed from
+# elsewhere loses its signal vias with warnings only. The fakeram views have no GDS.
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+BANK_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeram7_256x32.lef
+BANK_GDS_CELLS := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BANK_BUILD)/6_final.gds: $(BANK_BUILD)/6_final.odb
+	mkdir -p $(BANK_BUILD)/objects
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+		--output $(BANK_BUILD)/objects/klayout.lyt --lef-files $(BANK_LEFS) --reference-dir $(BANK_BUILD)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=sb_bank -rd in_def=$(BANK_BUILD)/6_final.def \
+		-rd in_files="$(BANK_GDS_CELLS)" -rd seal_file="" -rd layer_map="" -rd out_file=$(BANK_BUILD)/objects/6_final.gds \
+		-rd tech_file=$(BANK_BUILD)/objects/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
+		> $(BANK_BUILD)/logs/6_final_gds.log 2>&1 || (tail -20 $(BANK_BUILD)/logs/6_final_gds.log; exit 1)
+	! grep -F '[ERROR]' $(BANK_BUILD)/logs/6_final_gds.log
+	mv $(BANK_BUILD)/objects/6_final.gds $@
+
+# VIEWS
+$(BANK_VIEW)/sb_bank.lef: $(BANK_BUILD)/6_final.odb $(BANK_FLOW)/abstract.tcl
+	mkdir -p $(BANK_VIEW)
+	export VIEW_DIR=$(BANK_VIEW) && $(BANK_STAGE) $(BANK_FLOW)/abstract.tcl
+
+$(BANK_VIEW)/sb_bank_%.lib: $(BANK_BUILD)/6_final.odb $(BANK_FLOW)/views.tcl $(BANK_ASAP7) \
+		$(PROJECT_ROOT)/flow/constraints/bank/view.sdc
+	mkdir -p $(BANK_VIEW)
+	export ASAP7_CORNERS=$* VIEW_DIR=$(BANK_VIEW) && $(BANK_STAGE) $(BANK_FLOW)/views.tcl
+
+$(BANK_VIEW)/sb_bank.v: $(BANK_BUILD)/6_final.odb
+	mkdir -p $(BANK_VIEW)
+	cp $(BANK_BUILD)/6_final.v $@
+
+$(BANK_VIEW)/sb_bank.gds: $(BANK_BUILD)/6_final.gds
+	mkdir -p $(BANK_VIEW)
+	cp $< $@
 
 bank-check: $(BANK_BUILD)/3_place.odb
 	CHECK_DB=$(BANK_BUILD)/3_place.odb $(OPENROAD) $(PROJECT_ROOT)/flow/check_floorplan.tcl

@@ -3,7 +3,8 @@ design = "designs/bank.json"
 
 [files]
 synth = "build/bank/synth/1_2_yosys.v"
-odb = "build/bank/3_place.odb"
+odb = "build/bank/6_final.odb"
+gds = "build/bank/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -23,7 +24,7 @@ sdc = ["flow/constraints/bank/shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in at the floorplan and the chains are stitched after placement"
+reason = "scan flops are swapped in at the floorplan and the chains are stitched after global placement"
 
 # PORT BUDGETS
 # Each bank port is one register-to-register hop to a column register of the tile, so the

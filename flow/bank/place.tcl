@@ -12,6 +12,9 @@ set reports $::env(BUILD_DIR)/reports
 remove_buffers
 buffer_ports
 global_placement -timing_driven -density 0.6
+
+# SCAN CHAINS
+source $::env(PROJECT_ROOT)/flow/bank/scan_stitch.tcl
 estimate_parasitics -placement
 
 # REPAIR
