@@ -24,6 +24,29 @@ bench:
 mutants:
 	$(SIGNOFF) run signoff/tile.toml -j $(NUM_CORES) --only mutants --out build/signoff/mutants
 
+# OWN CHECKS
+.PHONY: scan-sim xsim
+
+scan-sim:
+	python3 checks/scan_sim.py
+
+xsim:
+	python3 checks/xsim.py
+
+# Each level's full sign-off run; FLAT_OPTIONS=--placed times the placed netlists without parasitics.
+BANK_SIGNOFF ?= build/signoff-bankflow-full
+TILE_SIGNOFF ?= build/signoff-tileflow-full
+FLAT_OPTIONS ?=
+
+.PHONY: flat-timing targets
+
+flat-timing:
+	python3 checks/flat_timing.py --bank $(BANK_SIGNOFF) --tile $(TILE_SIGNOFF) --jobs 2 $(FLAT_OPTIONS) \
+		--out build/flatchecks/flat_timing
+
+targets:
+	openroad -python -no_splash -exit checks/targets.py --bank $(BANK_SIGNOFF) --tile $(TILE_SIGNOFF)
+
 # FLOW
 bank tile:
 	$(FLOW) $@

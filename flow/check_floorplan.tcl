@@ -13,6 +13,7 @@ set keep_out 2.0
 set signal_pin_layers {M3 M5}
 set supply_pin_layers {M6}
 set top_layer M6
+set chain_count 4
 
 set failures 0
 proc item {name passed detail} {
@@ -63,6 +64,8 @@ foreach inst $macros {
   set orient [$inst getOrient]
   set expected [expr {[dict exists $macro_orients $name] ? [dict get $macro_orients $name] : "none"}]
   item orient/$name [expr {$orient eq $expected}] "$orient, plan $expected"
+  set status [$inst getPlacementStatus]
+  item fixed/$name [expr {$status in {FIRM LOCKED COVER}}] "placement status $status"
   # place_macro puts the SRAM pins on M4 tracks, which may lift an SRAM off the core edge.
   item south/$name [expr {[$box yMin] - [$core yMin] < [ord::microns_to_dbu 0.1]}] \
     "lower edge at [um [$box yMin]] um, core edge at [um [$core yMin]] um"
@@ -183,6 +186,89 @@ foreach iterm $scan_enable_loads {
 }
 item scan/enable [expr {[llength $strays] == 0}] \
   "[llength $scan_enable_loads] SE pins of scan flops and clock gates, [llength $strays] not driven from scan_en [lrange $strays 0 4]"
+
+# CHAINS
+# Stitching comes after global placement, so a database of an earlier stage fails here.
+set stage [file rootname [file tail $::env(CHECK_DB)]]
+if {[info exists ::env(CHECK_STAGE)]} { set stage $::env(CHECK_STAGE) }
+set before_stitching [regexp {^(1_|2_|floorplan|pdn|synth)} $stage]
+
+# The driver of a net past any repair buffers and inverters, as {port NAME}, {cell INSTANCE} or {}.
+proc chain_driver {net} {
+  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return {} }
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { return [list cell $driver] }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+set links {}
+set stray_inputs {}
+set latches 0
+foreach inst $cells {
+  set cell [[$inst getMaster] getName]
+  if {[string match SDFH* $cell]} {
+    set input [$inst findITerm SI]
+  } elseif {[string match DLL* $cell]} {
+    set input [$inst findITerm D]
+    incr latches
+  } else {
+    continue
+  }
+  lassign [chain_driver [$input getNet]] kind driver
+  if {$kind eq "port" && [string match {scan_in\[*\]} $driver]} {
+    dict lappend links $driver $inst
+  } elseif {$kind ne "cell"} {
+    lappend stray_inputs "[$inst getName] ([expr {$kind eq {port} ? $driver : {no driver}}])"
+  } elseif {$driver eq $inst} {
+    lappend stray_inputs "[$inst getName] (own QN)"
+  } elseif {[regexp {^(SDFH|DLL)} [[$driver getMaster] getName]]} {
+    dict lappend links $driver $inst
+  } else {
+    lappend stray_inputs "[$inst getName] ([[$driver getMaster] getName])"
+  }
+}
+set ends {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if {$port ne "NULL"} { dict set ends [lindex [chain_driver [$port getNet]] 1] $chain }
+}
+
+# Follow each chain from its scan_in to the scan_out of the same number.
+set lengths {}
+set chained 0
+set broken {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set at "scan_in\[$chain\]"
+  set length 0
+  set steps 0
+  while {[dict exists $links $at] && [incr steps] <= $scan_flops + $latches} {
+    if {[llength [dict get $links $at]] != 1} {
+      lappend broken "chain $chain forks after $at"
+      break
+    }
+    set at [lindex [dict get $links $at] 0]
+    incr length [string match SDFH* [[$at getMaster] getName]]
+  }
+  if {![dict exists $ends $at] || [dict get $ends $at] != $chain} {
+    lappend broken "chain $chain stops after $length flops"
+  }
+  lappend lengths $length
+  incr chained $length
+}
+if {$before_stitching} { lappend broken "stage $stage comes before stitching" }
+item scan/stitch [expr {[llength $stray_inputs] == 0}] \
+  "[llength $stray_inputs] scan inputs not driven by a scan flop, scan_in or lock-up latch [lrange $stray_inputs 0 2]"
+item scan/chains [expr {[llength $broken] == 0 && $chained == $scan_flops}] \
+  "$chain_count chains of [join $lengths {, }] flops, $chained of $scan_flops chained, $latches lock-up latches [lrange $broken 0 2]"
 
 # ROUTING LAYERS
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]

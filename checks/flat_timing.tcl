@@ -1,0 +1,169 @@
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set side [dict get {SS max FF min} $corner]
+set out $::env(FLAT_OUT)
+set placed [expr {$::env(FLAT_TILE_SPEF) eq ""}]
+file mkdir $out
+
+proc result {args} { puts "FLAT [join $args \t]" }
+proc fail {message} {
+  result error $message
+  exit 1
+}
+
+# LIBRARIES
+suppress_msg 1212
+foreach library $::env(FLAT_LIBERTY) { read_liberty $library }
+
+# NETLISTS
+# The bank's own netlist is read ahead of the tile's, so that sb_bank links as a module and
+# not as a black box.
+read_verilog $::env(FLAT_BANK_NETLIST)
+read_verilog $::env(FLAT_TILE_NETLIST)
+if {![link_design sb_tile]} { fail "link_design sb_tile failed" }
+
+set banks [get_cells -filter "ref_name == sb_bank" *]
+if {[llength $banks] != 8} { fail "[llength $banks] instances of sb_bank at the top, expected 8" }
+foreach bank $banks {
+  if {![get_property $bank is_hierarchical]} { fail "[get_full_name $bank] is linked as a black box" }
+}
+set unlinked {}
+set per_bank {}
+foreach instance [sta::network_leaf_instances] {
+  set name [get_full_name $instance]
+  if {[$instance liberty_cell] eq "NULL"} { lappend unlinked $name }
+  if {[regexp {^(u_bank\d+)/} $name -> bank]} { dict incr per_bank $bank }
+}
+if {[llength $unlinked]} { fail "[llength $unlinked] leaf instances have no Liberty cell: [lrange $unlinked 0 4]" }
+set counts {}
+foreach bank $banks {
+  set name [get_full_name $bank]
+  if {![dict exists $per_bank $name]} { fail "$name holds no cells" }
+  lappend counts [dict get $per_bank $name]
+}
+if {[llength [lsort -unique $counts]] != 1} { fail "the banks hold different cell counts: $counts" }
+result cells [llength [sta::network_leaf_instances]] [lindex $counts 0]
+
+# PARASITICS
+# The tile's SPEF covers its own nets up to the bank pins, and each bank's SPEF is read under
+# its instance. Where flat names hold slashes the SPEF's divider is '|', so it is taken from
+# each file.
+proc read_parasitics {} {
+  global placed
+  if {$placed} return
+  set files [list $::env(FLAT_TILE_SPEF) {}]
+  foreach path $::env(FLAT_BANK_PATHS) { lappend files $::env(FLAT_BANK_SPEF) $path }
+  foreach {file path} $files {
+    if {![file readable $file]} { fail "cannot read $file" }
+    set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
+    sta::set_path_divider $divider
+    if {$path eq ""} {
+      set status [catch { read_spef $file } message]
+    } else {
+      set status [catch { read_spef -path $path $file } message]
+    }
+    sta::set_path_divider /
+    if {$status} { fail "read_spef [expr {$path eq {} ? {} : "-path $path "}]$file: $message" }
+  }
+}
+read_parasitics
+
+# CONSTRAINTS
+# at_mean_arrival in the SDC measures the tree only once it is built, and with the tree
+# propagated the reference register is chosen from both levels' registers.
+set ::clock_tree_built [expr {!$placed}]
+cd $::env(FLAT_ROOT)
+source $::env(FLAT_SDC)
+cd $out
+foreach key [lsort [array names ::clock_arrival::chosen]] { result reference [string map {, " at "} $key] }
+
+# The tile's SDC has no SRAM of its own, so the bank's 10% on SRAM arcs is set here.
+set srams [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $srams
+set_timing_derate -late 1.10 -cell_delay $srams
+
+if {!$placed} {
+  foreach clock [all_clocks] { if {![get_property $clock is_virtual]} { set_propagated_clock $clock } }
+}
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# A load set by the SDC reaches a net's delay only after its SPEF is read again.
+read_parasitics
+
+# ANNOTATION
+# An input that nothing reads is reported as an unannotated driver, and is passed over.
+proc loads {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} { return -1 }
+  set net [$pin net]
+  if {$net eq "NULL"} { set net [sta::find_net $name] }
+  if {$net eq "NULL"} { return 0 }
+  set count 0
+  set pins [$net connected_pin_iterator]
+  while {[$pins has_next]} { incr count [[$pins next] is_load] }
+  $pins finish
+  return $count
+}
+
+if {!$placed} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set file [open parasitics.rpt w]
+  puts $file $annotation
+  close $file
+  if {[regexp -all {Found \d+} $annotation] != 2} { fail "cannot read report_parasitic_annotation" }
+  set missing {}
+  set unread 0
+  foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    if {[loads $name] == 0} {
+      incr unread
+    } else {
+      lappend missing $name
+    }
+  }
+  result annotation [llength $missing] $unread
+  if {[llength $missing]} {
+    fail "[llength $missing] loaded drivers without parasitics (parasitics.rpt): [lrange $missing 0 4]"
+  }
+}
+
+# SLACK
+set_cmd_units -time ns
+set worst [sta::worst_slack_cmd $side]
+set total [sta::total_negative_slack_cmd $side]
+set word [dict get {max setup min hold} $side]
+result slack $word [format %.4f [sta::time_sta_ui $worst]] [format %.4f [sta::time_sta_ui $total]]
+report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} \
+  -digits 4 > $word.rpt
+report_tns -digits 4 >> $word.rpt
+
+# Port paths count from a reference register chosen among both levels' registers, where the
+# tile's own sign-off run counts from the top's registers alone, so they are shown apart.
+set port_worst {}
+foreach {direction ports} [list -from [all_inputs] -to [all_outputs]] {
+  foreach path_end [find_timing_paths -path_delay $side $direction $ports -group_path_count 1 -sort_by_slack] {
+    lappend port_worst [sta::time_sta_ui [$path_end slack]]
+  }
+}
+if {[llength $port_worst]} {
+  result ports [format %.4f [tcl::mathfunc::min {*}$port_worst]]
+}
+
+# BANK BOUNDARY
+set boundary [get_pins -of_objects $banks -filter "direction != internal"]
+set crossing [find_timing_paths -path_delay $side -through $boundary -group_path_count 5 \
+  -endpoint_path_count 1 -sort_by_slack]
+set rank 0
+foreach path_end $crossing {
+  if {[incr rank] > 5} break
+  result crossing $rank [format %.4f [sta::time_sta_ui [$path_end slack]]] \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]
+}
+report_checks -path_delay $side -through $boundary -group_path_count 5 -endpoint_path_count 1 \
+  -sort_by_slack -fields {slew cap fanout} -digits 4 > ${word}_crossing.rpt
+
+result done
