@@ -1,12 +1,14 @@
-include = "signoff/tile.limits.toml"
+include = ["signoff/tile.limits.toml", "signoff/tile.farms.toml"]
 design = "design.json"
+patience = 3                           # a top of eight banks: every tool gets three times its time-out
 
 [vars]
-bank_views = "build/tile/abstract"     # the bank's early abstract until it is routed
+bank_views = "build/bank/views"        # the bank's routed views; -D bank_views=build/tile/abstract for the early abstract
 
 [files]
 synth = "build/tile/synth/1_2_yosys.v"
-odb = "build/tile/3_place.odb"
+odb = "build/tile/6_final.odb"
+gds = "build/tile/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -25,6 +27,7 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "sb_bank"
 lef = "$bank_views/sb_bank.lef"
+gds = "$bank_views/sb_bank.gds"
 lib = { slow = "$bank_views/sb_bank_slow.lib", typical = "$bank_views/sb_bank_typical.lib", fast = "$bank_views/sb_bank_fast.lib" }
 
 [[crossing]]

@@ -5,7 +5,7 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $build_dir/abstract/sb_bank.lef
+read_lef $::env(BANK_VIEWS)/sb_bank.lef
 read_verilog $build_dir/synth/1_2_yosys.v
 link_design sb_tile
 source $::env(PROJECT_ROOT)/flow/tile/load.tcl
@@ -54,7 +54,10 @@ foreach row [$block getRows] {
 
 # BANKS
 # Bank b hangs off column b % 4 of the band and sits in row b / 4, counted from the south.
-set bank_pitch_x 132
+# The column pitch is a multiple of 0.144 um, the common pitch of the M3 and M5 tracks, so that
+# the pins of every bank lie on the tile's tracks as they do on the bank's own. The channels are
+# then 11.904 um wide.
+set bank_pitch_x 131.904
 set bank_pitch_y 112
 set banks {}
 foreach inst [$block getInsts] {

@@ -1,6 +1,6 @@
 source $::env(PROJECT_ROOT)/flow/common/asap7.tcl
 
 # BANK VIEWS
-foreach corner {slow fast} {
-  read_liberty -corner $corner $::env(BUILD_DIR)/abstract/sb_bank_$corner.lib
+foreach corner $corners {
+  read_liberty -corner $corner $::env(BANK_VIEWS)/sb_bank_$corner.lib
 }

@@ -60,6 +60,10 @@ foreach inst $others {
 }
 puts "BIST cells placed in the west arm: [llength $bist]"
 
+# SCAN CHAINS
+# Stitched on the global placement, ahead of repair.
+source $::env(PROJECT_ROOT)/flow/tile/scan_stitch.tcl
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

@@ -1,6 +1,6 @@
 read_db $::env(TILE_ODB)
 
-set view $::env(BUILD_DIR)/sb_tile.lef
+set view $::env(TILE_LEF)
 write_abstract_lef -bloat_occupied_layers $view
 
 # OUTLINE

@@ -1,0 +1,66 @@
+read_db $::env(BUILD_DIR)/3_place.odb
+source $::env(PROJECT_ROOT)/flow/tile/load.tcl
+source $::env(PROJECT_ROOT)/flow/tile/report.tcl
+read_sdc $::env(PROJECT_ROOT)/flow/constraints/tile/func.sdc
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+
+# CLOCK TREES
+# The banks' clock pins form a tree of their own. The tree builder reads each bank's internal
+# latency from its Liberty view (max_clock_tree_path) and clocks the pin that much earlier than
+# the top's registers, so bank flops and top flops see the same edge. It balances at the command
+# corner, which is set to the fast one, where hold is judged: the top's paths into the banks have
+# setup slack to spare at the slow corner. Dummy loads are left out, because the tree builder
+# finds no layout for the inverter it picks (CTS-0118).
+sta::set_cmd_scene [sta::find_scene fast]
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -root_buf BUFx12f_ASAP7_75t_R
+sta::set_cmd_scene [sta::find_scene slow]
+set_propagated_clock [all_clocks]
+
+set clock_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+    incr clock_buffers
+  }
+}
+puts "clock tree cells: $clock_buffers"
+
+# LEGALISE
+estimate_parasitics -placement
+detailed_placement
+
+# CONSTRAINTS AGAIN
+# The port budgets count from the mean arrival at the registers, which only exists now.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/flow/constraints/tile/func.sdc
+estimate_parasitics -placement
+stage_report 4_cts_before_repair
+
+# REPAIR
+# Setup goes first, so that hold repair sees the setup slack it has to keep.
+repair_timing -setup -repair_tns 100 -verbose
+report_worst_slack -max -digits 1
+
+# Hold is repaired with scan enable and test mode free, so that the chains' shift paths get
+# their buffers too. The request inputs and the banks' inputs take several buffers each, more
+# than the stock ceiling of 20% of the cells allows.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_db $::env(BUILD_DIR)/4_cts.odb
+
+# REPORTS
+estimate_parasitics -placement
+stage_report 4_cts

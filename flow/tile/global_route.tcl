@@ -1,0 +1,61 @@
+read_db $::env(BUILD_DIR)/4_cts.odb
+source $::env(PROJECT_ROOT)/flow/tile/load.tcl
+source $::env(PROJECT_ROOT)/flow/tile/report.tcl
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/flow/constraints/tile/func.sdc
+set_dont_use $::env(DONT_USE)
+
+set reports $::env(BUILD_DIR)/reports
+set block [ord::get_db_block]
+
+# ROOM UNDER THE LINK PINS
+# The request inputs' hold buffers fill the rows right under the request pins. The two rows
+# under the notch's south edge and a 1 um strip beside its west edge are cleared along the pin
+# groups, so that the pins' first vias have room.
+set groups {req_* {0 -0.54} ret_* {-1.0 0}}
+foreach {pattern grow} $groups {
+  set boxes {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  lassign $grow dx dy
+  set left [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+  set bottom [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+  set right [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+  set top [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+  lappend clearings [odb::dbBlockage_create $block \
+    [expr {$left + min(0, [ord::microns_to_dbu $dx])}] [expr {$bottom + min(0, [ord::microns_to_dbu $dy])}] \
+    $right $top]
+}
+detailed_placement
+foreach clearing $clearings {
+  odb::dbBlockage_destroy $clearing
+}
+check_placement -verbose
+
+# GLOBAL ROUTE
+# M8 and M9 carry the grid alone. The banks own M1 to M6 under their outlines, so the top
+# crosses them on M7 and turns in the band and the channels. FastRoute's layer assignment puts
+# those crossings on M3 over the banks, where there is no track, and its overflow iterations
+# ran past ten minutes without clearing it. CUGR assigns them to M7, and what overflow it leaves
+# is left to the detailed router.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+global_route -use_cugr -allow_congestion -verbose
+
+# Repair stays with the placement estimate of the tree stage. CUGR leaves some nets with a pin
+# off their route, and the resizer stops on those (RSZ-0074) when it reads global-route
+# parasitics.
+write_db $::env(BUILD_DIR)/5_1_grt.odb
+write_guides $reports/5_1_grt.guide
+
+# REPORTS
+estimate_parasitics -placement
+stage_report 5_1_grt
