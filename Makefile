@@ -16,7 +16,7 @@ include model/cases.mk
 
 # FUNCTION
 function:
-	$(SIGNOFF) run signoff/tile.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run signoff/tile.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 bench:
 	$(SIGNOFF) run signoff/tile.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/bench
@@ -34,8 +34,8 @@ xsim:
 	python3 checks/xsim.py
 
 # Each level's full sign-off run; FLAT_OPTIONS=--placed times the placed netlists without parasitics.
-BANK_SIGNOFF ?= build/signoff-bankflow-full
-TILE_SIGNOFF ?= build/signoff-tileflow-full
+BANK_SIGNOFF ?= build/signoff/bank
+TILE_SIGNOFF ?= build/signoff/tile
 FLAT_OPTIONS ?=
 
 .PHONY: flat-timing targets
@@ -46,6 +46,21 @@ flat-timing:
 
 targets:
 	openroad -python -no_splash -exit checks/targets.py --bank $(BANK_SIGNOFF) --tile $(TILE_SIGNOFF)
+
+# SIGN-OFF
+# Every level from its sources to GDS and views, each level's full run, then the own checks.
+# Run with make -k, so that one failing step leaves the rest to run.
+.PHONY: signoff signoff-bank signoff-tile
+
+signoff: signoff-bank signoff-tile scan-sim xsim flat-timing targets
+
+signoff-bank:
+	$(FLOW) bank
+	$(SIGNOFF) run signoff/bank.toml -j $(NUM_CORES) --out $(BANK_SIGNOFF)
+
+signoff-tile: signoff-bank
+	$(FLOW) tile
+	$(SIGNOFF) run signoff/tile.toml -j $(NUM_CORES) --out $(TILE_SIGNOFF)
 
 # FLOW
 bank tile:

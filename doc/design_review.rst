@@ -90,8 +90,11 @@ review of the plan, worked the same way.
      - Column return registers drive zero when idle and are ORed in a chain
        running west, so one 265-bit bus reaches the return register. The band
        is 56 um and revision B's strip 18.09 um.
-     - global-route congestion of the band in both revisions, in ``runs/``
-       (not yet run)
+     - global route of revision A overflowed at the notch corner: 1,838 nets
+       cross the band at x = 110 um, where the review counted 600, because the
+       generator's request bus and repair buffering come on top. The frozen
+       outline gives the band 75 um after revision B's strip. Revision B and
+       the frozen outline are not yet routed (``runs/tile_route.rst``)
    * - R9
      - One source point per bump on a 50 um pitch gives 2.7% drop at the top
        alone.

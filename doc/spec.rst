@@ -231,6 +231,9 @@ scan, the clock tree and timing repair add.
 Tile, revision A
 ~~~~~~~~~~~~~~~~
 
+The table gives the outline of the first routed pass. The frozen outline
+(RTL freeze and outline, below) deepens the band and keeps everything else.
+
 .. list-table::
    :header-rows: 1
 
@@ -243,9 +246,9 @@ Tile, revision A
    * - L area
      - 150,338 um2
    * - banks
-     - x 0, 132, 264, 396; rows y 0 to 100 and 112 to 212; all R0
+     - x 0, 131.904, 263.808, 395.712; rows y 0 to 100 and 112 to 212; all R0
    * - channels
-     - 12 um between banks, in both directions
+     - 11.904 um between bank columns, 12 um between the rows
    * - band
      - y 212 to 268 (56 um), x 100 to 516
    * - west arm
@@ -253,7 +256,10 @@ Tile, revision A
 
 - Bank ``b`` sits in column ``b[1:0]`` and row ``b[2]``. Banks 4 to 7 touch
   the band, and banks 0 to 3 are reached on M7 over the north row with vias
-  down in the 12 um channel.
+  down in the channels. The column pitch of 131.904 um is a multiple of
+  0.144 um, the common pitch of the M3 and M5 tracks, so every bank's pins
+  lie on the top's tracks. At 132 um four banks' clock pins had no access
+  point for the router.
 - The band holds the request register, queue and issue stage near the notch
   corner, then a column register group above each bank column. One request bus
   runs east along the band. The column return registers drive zero when idle,
@@ -279,13 +285,64 @@ Revision B
 ~~~~~~~~~~
 
 The tag pipeline takes a strip of 5% of the L's area along the notch's south
-edge. At 67 rows of 0.27 um the strip is 18.09 um deep, 7,525 um2 or 5.0% of
-the L, and the band shrinks from 56 um to 37.9 um. Banks, the bank layout, the
-netlist and the west arm stay in place. The band's logic is placed again and
-the top routed again. Request pins move 18.09 um south with their order, layer
-and spacing, and every other pin keeps its exact position and layer. The
-outline fixed at RTL freeze must leave room for the band's logic and its 600
-wires at 37.9 um.
+edge, a whole number of 0.27 um rows deep. Banks, the bank layout, the netlist
+and the west arm stay in place. The band's logic is placed again and the top
+routed again. Request pins move south by the strip's depth with their order,
+layer and spacing, and every other pin keeps its exact position and layer. On
+the first pass's outline the strip was 67 rows (18.09 um, 7,525 um2) and left
+a band of 37.9 um. The frozen outline below leaves 75.33 um.
+
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen as of commit ``d7be038``. From here on an RTL change needs
+a reason from a report, a review or a failing test.
+
+The outline follows from the bank's measured size and the band's measured
+wiring. The routed bank is 120 x 100 um at 53.4% utilization with no router
+marker (``runs/bank_route.rst``), so the column pitch of 131.904 um and the bank rows
+stay as above. Global routing of revision A at a 56 um band overflowed at the
+notch corner (``runs/tile_route.rst``). A cut across the band at x = 110 um is
+crossed by 1,838 nets on M4 and M6, against about 27 usable tracks per um of
+band depth (R8 in the design review), so 68 um of band would be full. With
+10% over the measured demand, the band must keep 75 um after revision B's
+strip. The frozen outline therefore deepens the band and keeps the notch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision A
+     - revision B
+   * - bounding box
+     - 516 x 428.62 um, 221,167.9 um2
+     - same
+   * - notch (tag pipeline), north-east
+     - x 100 to 516, y 308.12 to 428.62 (416 x 120.5 um, 22.7% of the box)
+     - x 100 to 516, y 287.33 to 428.62
+   * - L area
+     - 171,039.9 um2
+     - 162,391.3 um2
+   * - strip along the notch's south edge
+     - none
+     - 77 rows, 20.79 um deep, 8,648.6 um2, 5.06% of revision A's L
+   * - band
+     - y 212 to 308.12 (96.12 um, 356 rows)
+     - y 212 to 287.33 (75.33 um)
+   * - west arm
+     - x 0 to 100, y 212 to 428.62
+     - same
+   * - request pins
+     - notch's south edge, y = 308.12 um
+     - same order, layer and spacing at y = 287.33 um
+   * - return pins and ``clk``
+     - notch's west edge, north from y = 310.12 um
+     - unchanged
+
+Banks, channels and the west arm's width are unchanged. The first routed pass
+of the tile (``runs/tile_route.rst``) used the earlier outline with a 56 um
+band, and the tile flow's floorplan still draws that outline until the next
+pass.
 
 Clocks and resets
 -----------------

@@ -1,10 +1,11 @@
 Runs
 ====
 
-One row per run that decided something. Timing is at the slow corner with 5%
-derates, 10% on the SRAMs, the specification's uncertainties and ideal clocks,
-since no level has a clock tree yet. Overflow and DRC count need global and
-detailed routing, which no run has reached.
+One row per run that decided something. Setup is at the slow corner and hold
+at the fast one, with 5% derates, 10% on the SRAMs and the specification's
+uncertainties. Placement rows have ideal clocks. Routed rows are sign-off's
+figures on extracted parasitics, and the tile's global-route row is the
+flow's own figure on placement estimates.
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +60,33 @@ detailed routing, which no run has reached.
      - not run
      - 101,060 um2
      - ``tile_place.rst``
+   * - bank, first pass to GDS (``2178d90``)
+     - bank
+     - GDS, full sign-off
+     - -2.1
+     - -11.1
+     - +2.9
+     - 0
+     - 0
+     - 52.9% of 11,868 um2
+     - ``bank_route.rst``
+   * - bank, SRAM clock buffers and margins (``d032632``)
+     - bank
+     - GDS, full sign-off
+     - +2.5
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 53.4% of 11,868 um2
+     - ``bank_route.rst``
+   * - tile, first pass past placement (``51fc180``)
+     - tile
+     - global route; detailed route stopped (DRT-0255)
+     - -265.5
+     - -1,258
+     - -11.9
+     - 24,788
+     - not reached
+     - 102,071 um2 with the banks
+     - ``tile_route.rst``
