@@ -339,10 +339,11 @@ strip. The frozen outline therefore deepens the band and keeps the notch.
      - notch's west edge, north from y = 310.12 um
      - unchanged
 
-Banks, channels and the west arm's width are unchanged. The first routed pass
-of the tile (``runs/tile_route.rst``) used the earlier outline with a 56 um
-band, and the tile flow's floorplan still draws that outline until the next
-pass.
+Banks, channels and the west arm's width are unchanged. The first pass of the
+tile (``runs/tile_route.rst``) used the earlier outline with a 56 um band. The
+flow now draws the frozen outline, and global route on it overflowed by 3,992
+against 24,788, with what is left in two dense clusters of cells rather than
+across the band (``runs/tile_frozen_grt.rst``).
 
 Clocks and resets
 -----------------

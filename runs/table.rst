@@ -90,3 +90,13 @@ flow's own figure on placement estimates.
      - not reached
      - 102,071 um2 with the banks
      - ``tile_route.rst``
+   * - tile, frozen outline (band 96.12 um)
+     - tile
+     - global route
+     - -306.9
+     - -3,475
+     - +15.0
+     - 3,992
+     - not reached
+     - 38,568 cells, 46%
+     - ``tile_frozen_grt.rst``

@@ -9,9 +9,9 @@ set reports $::env(BUILD_DIR)/reports
 set block [ord::get_db_block]
 
 # ROOM UNDER THE LINK PINS
-# The request inputs' hold buffers fill the rows right under the request pins. The two rows
-# under the notch's south edge and a 1 um strip beside its west edge are cleared along the pin
-# groups, so that the pins' first vias have room.
+# The request inputs' hold buffers fill the rows under the request pins, and the detailed router
+# found no path from some of those pins down to their buffers (DRT-0255). The two rows under the
+# notch's south edge and a 1 um strip beside its west edge are cleared along the pin groups.
 set groups {req_* {0 -0.54} ret_* {-1.0 0}}
 foreach {pattern grow} $groups {
   set boxes {}

@@ -17,10 +17,10 @@ set farm_first {VDD 25.0 VSS 50.0}
 set farms {}
 dict for {net first} $farm_first {
   for {set x $first} {$x + $farm_size / 2 <= 516} {set x [expr {$x + $farm_pitch}]} {
-    for {set y $first} {$y + $farm_size / 2 <= 388.5} {set y [expr {$y + $farm_pitch}]} {
+    for {set y $first} {$y + $farm_size / 2 <= 428.62} {set y [expr {$y + $farm_pitch}]} {
       set right [expr {$x + $farm_size / 2}]
       set top [expr {$y + $farm_size / 2}]
-      if {$top <= 268 || $right <= 100} {
+      if {$top <= 308.12 || $right <= 100} {
         lappend farms [list $net $x $y]
       }
     }
@@ -70,7 +70,7 @@ check_power_grid -net VSS
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box xMax] > [ord::microns_to_dbu 100] && [$box yMax] > [ord::microns_to_dbu 268]} {
+      if {[$box xMax] > [ord::microns_to_dbu 100] && [$box yMax] > [ord::microns_to_dbu 308.12]} {
         utl::error FLW 10 "$net has a grid shape in the notch at [$box xMin] [$box yMin]"
       }
     }

@@ -32,7 +32,7 @@ detailed_placement
 # with regions. So the BIST is placed again on its own, with the rest fixed where the first
 # pass left it and every area but the arm blocked. The arm keeps clear of column 0's registers
 # below it and of an 8 um strip along the notch, where the return pins enter.
-set arm {0 240 92 388.5}
+set arm {0 280.12 92 428.62}
 set bist {}
 set others {}
 foreach inst [$block getInsts] {
@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
 }
 set arm_blockages [list \
   [create_blockage -region [list 0 0 516 [lindex $arm 1]]] \
-  [create_blockage -region [list [lindex $arm 2] [lindex $arm 1] 516 388.5]]]
+  [create_blockage -region [list [lindex $arm 2] [lindex $arm 1] 516 [lindex $arm 3]]]]
 global_placement -skip_initial_place -density 0.6 -pad_left 1 -pad_right 1
 # Global placement leaves some BIST cells on the blocked band, up to about 100 um off the arm.
 detailed_placement -max_displacement {2000 400}
@@ -61,7 +61,7 @@ foreach inst $others {
 puts "BIST cells placed in the west arm: [llength $bist]"
 
 # SCAN CHAINS
-# Stitched on the global placement, ahead of repair.
+# Stitched on the global placement and ahead of repair, which then buffers the long links.
 source $::env(PROJECT_ROOT)/flow/tile/scan_stitch.tcl
 
 # REPAIR

@@ -3,7 +3,7 @@ set clock_chains {clk {0 14} hclk {15 15}}
 set port_buffer BUFx2_ASAP7_75t_R
 set repeater BUFx4_ASAP7_75t_R
 set repeater_pitch 80.0                 ;# um between repeaters on a long link
-set band {213.3 268.0}                  ;# rows of the band, which every long link runs along
+set band {213.3 308.12}                 ;# rows of the band, which every long link runs along
 
 # BANK CHAINS
 set source [open $::env(BANK_CHAINS)]

@@ -27,7 +27,7 @@ are at global route, on placement estimates.
 | target | requirement | measured | where |
 |---|---|---|---|
 | core clock, bank | 1.0 GHz, SS | setup +2.5 ps, hold +5.3 ps (FF), extracted | `runs/bank_route.rst` |
-| core clock, tile | 1.0 GHz, SS | setup -265.5 ps, hold -11.9 ps at global route | `runs/tile_route.rst` |
+| core clock, tile | 1.0 GHz, SS | setup -306.9 ps, hold +15.0 ps at global route on the frozen outline | `runs/tile_frozen_grt.rst` |
 | fabric clock | 500 MHz | met at placement, crossings over 600 ps inside their 1 ns bound | `runs/tile_place.rst` |
 | flat timing across both levels | setup and hold met | func setup -505 ps, hold -10.7 ps, with the tile after its clock tree on estimates | `make flat-timing` |
 | ten-pass March C- | at most 2,700 cycles | 2,567 | bench `+test=march` |
@@ -74,8 +74,10 @@ Open (each stands in `signoff/pending` with its figure):
   and detailed route stops on request pins off the track grid (DRT-0255).
   Setup misses by 265 ps at global route, mostly scan ports wired straight to
   far banks and `req_valid` into the code stores' clock-gate enables. The
-  first pass used the outline before freeze (56 um band); the flow does not
-  yet draw the frozen outline. So the tile has no GDS, views or full sign-off
+  first pass used the outline before freeze (56 um band). On the frozen
+  outline, which the flow now draws, global route overflows by 3,992, in two
+  dense clusters of cells at the notch corner and in the west arm
+  (`runs/tile_frozen_grt.rst`). The tile has no GDS, views or full sign-off
   run, and neither has revision B (`runs/tile_route.rst`).
 - Flat timing, the scan shift simulation of the tile's final netlist and the
   targets that need the routed tile (notch keep-out, the top's layers and
