@@ -87,7 +87,12 @@ Sign-off on the second pass
 
 ``signoff run signoff/bank.toml`` (both modes, every check) passed every
 check; the verdict was FAIL only because the pending list still held rows for
-them and ``runs/signoff.csv`` had no bank row.
+them and ``runs/signoff.csv`` had no bank row. A run with ``--record`` wrote
+that row, and the next full run, with the pending rows gone, ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 .. list-table::
    :header-rows: 1

@@ -21,7 +21,7 @@ verify from), `integration.rst` and `design_review.rst`.
 
 The RTL is frozen as of commit `d7be038` (specification, RTL freeze and
 outline). Figures come from that RTL and the run named in each row. The bank
-is routed and passes every sign-off check. The tile is not routed: its figures
+is routed and signed off (SIGNOFF PASS on the sources of commit `8d62a81`). The tile is not routed: its figures
 are at global route, on placement estimates.
 
 | target | requirement | measured | where |
@@ -56,9 +56,10 @@ Closed:
   the plan (design review R12 to R15): poison over random data, whole-word
   partial writes over random power-up contents, a late tag-pipeline reset, and
   the fabric reset during a code-store write at 20 clock phases.
-- The bank is routed to GDS with its views for the top (LEF, Liberty at three
-  corners each written alone, netlist, GDS), and `signoff run
-  signoff/bank.toml` passes every check in both modes (`runs/bank_route.rst`).
+- The bank is signed off: it is routed to GDS with its views for the top
+  (LEF, Liberty at three corners each written alone, netlist, GDS), and
+  `signoff run signoff/bank.toml` on the sources of commit `8d62a81` gives
+  SIGNOFF PASS, every check in both modes (`runs/bank_route.rst`).
 - The Murphi models of the credit link and the bank pipeline pass
   (`make model`), and the reference model and the generated cases agree
   (`make check-cases`).
