@@ -274,7 +274,9 @@ The table gives the outline of the first routed pass. The frozen outline
   Request pins run east from x = 102 um in the order ``req_credit``,
   ``req_valid``, ``req_op``, ``req_bank``, ``req_row``, ``req_be``,
   ``req_data``, each bus least significant bit first. Return pins and ``clk``
-  run north from y = 270 um.
+  run north from 2 um above the notch's corner. Each pin sits on the track of
+  its layer nearest to its nominal place on a 0.192 um step, so the spacing
+  alternates around that step.
 - No cell, wire, via or grid shape of the tile enters the notch, and the LEF
   abstract shows the L.
 - The far banks are about 520 um of route from the notch corner. The column
@@ -342,8 +344,9 @@ strip. The frozen outline therefore deepens the band and keeps the notch.
 Banks, channels and the west arm's width are unchanged. The first pass of the
 tile (``runs/tile_route.rst``) used the earlier outline with a 56 um band. The
 flow now draws the frozen outline, and global route on it overflowed by 3,992
-against 24,788, with what is left in two dense clusters of cells rather than
-across the band (``runs/tile_frozen_grt.rst``).
+against 24,788, with what is left in dense clusters of cells rather than
+across the band. With every pin on its layer's tracks and a lower placement
+density it overflowed by 2,815 (``runs/tile_frozen_grt.rst``).
 
 Clocks and resets
 -----------------

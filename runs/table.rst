@@ -100,3 +100,13 @@ flow's own figure on placement estimates.
      - not reached
      - 38,568 cells, 46%
      - ``tile_frozen_grt.rst``
+   * - tile, frozen outline, pins on tracks, density 0.4
+     - tile
+     - global route
+     - -327.1
+     - -3,351
+     - +14.8
+     - 2,815
+     - not reached
+     - 38,909 cells, 46%
+     - ``tile_frozen_grt.rst``

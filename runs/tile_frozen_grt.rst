@@ -80,6 +80,58 @@ The worst setup path is the same as in the first pass, ``scan_in[14]`` into
 ``u_bank7`` (and ``u_bank3`` to ``scan_out[13]`` at -234 ps), so the outline
 does not cause it.
 
+Second run: pins on tracks, lower density
+------------------------------------------
+
+Two fixes went into the next run on the same outline. Every pin now sits on
+the nearest track of its layer: the first pass's 726 pins were all off the
+router's grid, and a script that reads the floorplan database now finds none
+off it. And global placement works to a target density of 0.4, and 0.35 for
+the BIST in the west arm, in place of 0.6, to spread the two clusters.
+
+.. code-block:: text
+
+   Nets with overflow: 8952.
+   Total wire overflow:   2815
+   Bottleneck:            (5, 205, 378)
+   worst slack max -327.1
+   worst slack min 14.8
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - density 0.6, pins off the grid
+     - density 0.4 and 0.35, pins on tracks
+   * - total wire overflow
+     - 3,992
+     - 2,815
+   * - nets with overflow
+     - 11,860
+     - 8,952
+   * - worst global-route cell
+     - M4 at (117, 214)
+     - M5 at (117, 216)
+   * - setup WNS, TNS (ps)
+     - -306.9, -3,475
+     - -327.1, -3,351
+   * - hold WNS (ps)
+     - +15.0
+     - +14.8
+   * - cells, SLVT
+     - 38,568
+     - 38,909, 9.7%
+
+The overflow fell by 30%, and the worst cell is still at the notch corner on
+the band's floor, where the request inputs drop towards the column
+registers (``tile_frozen_grt2_congestion.png``). The corner's logic, the
+request queue and its 2,400 flops, is placed by timing next to the request
+pins, so a lower density target moves the BIST more than the queue. The next
+step is to spread the queue along the band and to give the corner's pins room
+(padding or a partial blockage at the corner), judged again at global route.
+Setup is 20 ps worse, from the spread; the worst paths are still the scan
+ports at the far banks.
+
 Not checked
 -----------
 

@@ -108,13 +108,26 @@ proc bits {name width} {
   return $names
 }
 
+# Each pin is moved to the nearest track of its own layer. With M5 on a 0.048 um grid and M7 on
+# a 0.064 um one, no single step puts alternating pins on both, and the router found no access
+# to pins between tracks (DRT-0255).
 proc place_pin_row {names layers facing edge start step} {
   set depth 0.2
   set index 0
   foreach name $names {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
-    set width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set width [ord::dbu_to_microns [$tech_layer getWidth]]
+    set grid [[ord::get_db_block] findTrackGrid $tech_layer]
+    if {$facing eq "north"} {
+      set tracks [$grid getGridX]
+    } else {
+      set tracks [$grid getGridY]
+    }
+    set origin [ord::dbu_to_microns [lindex $tracks 0]]
+    set pitch [ord::dbu_to_microns [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
     set along [expr {$start + $index * $step}]
+    set along [expr {$origin + round(($along - $origin) / $pitch) * $pitch}]
     switch $facing {
       north {
         set location [list $along [expr {$edge - $depth / 2}]]

@@ -23,7 +23,10 @@ foreach {cell port} {TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H} {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
+# The cells cover about 8% of the area outside the banks. At a target density of 0.6 they packed
+# into two clusters, at the notch corner and in the west arm, with 12 to 13.5 signal pins per
+# um2, and global route overflowed there. A lower target spreads them.
+global_placement -timing_driven -routability_driven -density 0.4 -pad_left 1 -pad_right 1
 detailed_placement
 
 # BIST INTO THE WEST ARM
@@ -49,7 +52,7 @@ foreach inst [$block getInsts] {
 set arm_blockages [list \
   [create_blockage -region [list 0 0 516 [lindex $arm 1]]] \
   [create_blockage -region [list [lindex $arm 2] [lindex $arm 1] 516 [lindex $arm 3]]]]
-global_placement -skip_initial_place -density 0.6 -pad_left 1 -pad_right 1
+global_placement -skip_initial_place -density 0.35 -pad_left 1 -pad_right 1
 # Global placement leaves some BIST cells on the blocked band, up to about 100 um off the arm.
 detailed_placement -max_displacement {2000 400}
 foreach blockage $arm_blockages {

@@ -27,7 +27,7 @@ are at global route, on placement estimates.
 | target | requirement | measured | where |
 |---|---|---|---|
 | core clock, bank | 1.0 GHz, SS | setup +2.5 ps, hold +5.3 ps (FF), extracted | `runs/bank_route.rst` |
-| core clock, tile | 1.0 GHz, SS | setup -306.9 ps, hold +15.0 ps at global route on the frozen outline | `runs/tile_frozen_grt.rst` |
+| core clock, tile | 1.0 GHz, SS | setup -327.1 ps, hold +14.8 ps at global route on the frozen outline | `runs/tile_frozen_grt.rst` |
 | fabric clock | 500 MHz | met at placement, crossings over 600 ps inside their 1 ns bound | `runs/tile_place.rst` |
 | flat timing across both levels | setup and hold met | func setup -505 ps, hold -10.7 ps, with the tile after its clock tree on estimates | `make flat-timing` |
 | ten-pass March C- | at most 2,700 cycles | 2,567 | bench `+test=march` |
@@ -73,11 +73,12 @@ Open (each stands in `signoff/pending` with its figure):
 
 - The tile is not routed. Global route overflows at the notch corner (24,788),
   and detailed route stops on request pins off the track grid (DRT-0255).
-  Setup misses by 265 ps at global route, mostly scan ports wired straight to
+  Setup misses by 327 ps at global route, mostly scan ports wired straight to
   far banks and `req_valid` into the code stores' clock-gate enables. The
   first pass used the outline before freeze (56 um band). On the frozen
-  outline, which the flow now draws, global route overflows by 3,992, in two
-  dense clusters of cells at the notch corner and in the west arm
+  outline, which the flow now draws, with every pin on its layer's tracks and
+  a lower placement density, global route overflows by 2,815 (24,788 in the
+  first pass), worst at the notch corner where the request queue sits
   (`runs/tile_frozen_grt.rst`). The tile has no GDS, views or full sign-off
   run, and neither has revision B (`runs/tile_route.rst`).
 - Flat timing, the scan shift simulation of the tile's final netlist and the
