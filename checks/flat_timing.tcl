@@ -46,8 +46,11 @@ result cells [llength [sta::network_leaf_instances]] [lindex $counts 0]
 
 # PARASITICS
 # The tile's SPEF covers its own nets up to the bank pins, and each bank's SPEF is read under
-# its instance. Where flat names hold slashes the SPEF's divider is '|', so it is taken from
-# each file.
+# its instance. The tile's SPEF has '|' for its divider, since its flat names hold slashes
+# (u_bist/u_regs/_1592_ is one instance). read_spef takes each file's divider from its header
+# and escapes the other slashes against the session's divider, which therefore stays '/'. With
+# the session's divider set to '|' while the tile's SPEF was read, those names were looked up
+# unescaped and 63,876 drivers were left without parasitics.
 proc read_parasitics {} {
   global placed
   if {$placed} return
@@ -55,14 +58,11 @@ proc read_parasitics {} {
   foreach path $::env(FLAT_BANK_PATHS) { lappend files $::env(FLAT_BANK_SPEF) $path }
   foreach {file path} $files {
     if {![file readable $file]} { fail "cannot read $file" }
-    set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
-    sta::set_path_divider $divider
     if {$path eq ""} {
       set status [catch { read_spef $file } message]
     } else {
       set status [catch { read_spef -path $path $file } message]
     }
-    sta::set_path_divider /
     if {$status} { fail "read_spef [expr {$path eq {} ? {} : "-path $path "}]$file: $message" }
   }
 }

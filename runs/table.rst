@@ -140,3 +140,43 @@ flow's own figure on placement estimates.
      - 1,217 router markers
      - 38,888 cells, 102,235 um2 with the banks
      - ``tile_signoff.rst``
+   * - tile, run 2 routed: full sign-off run, both modes (``--record``)
+     - tile
+     - sign-off, every check
+     - +7.3
+     - 0.0
+     - -5.6
+     - 1,837
+     - 150 deck markers on 448 windows; 1,080 router markers; LVS 5 shorts
+     - 38,888 cells
+     - ``tile_repair.rst``
+   * - tile, post-route repair trial on run 2's routed database
+     - tile
+     - repair done; second detailed route stopped in iteration 0
+     - not measured
+     - not measured
+     - +10.0 (repair's estimate)
+     - 1,837
+     - 1.4 million markers at 70% of iteration 0 (old wires kept)
+     - +304 cells
+     - ``tile_repair.rst``
+   * - tile, BIST spread over the west arm (density 0.155)
+     - tile
+     - global route
+     - -12.4
+     - -14.0
+     - +15.0
+     - 1,879
+     - not reached
+     - 39,371 cells
+     - ``tile_repair.rst``
+   * - tile revision B, BIST spread
+     - tile B
+     - global route
+     - -7.2
+     - -7.2
+     - +7.7
+     - 3,624
+     - not reached
+     - 38,772 cells
+     - ``tile_repair.rst``

@@ -1,4 +1,4 @@
-read_db $::env(BUILD_DIR)/5_route.odb
+read_db $::env(BUILD_DIR)/$::env(FINAL_SOURCE).odb
 source $::env(PROJECT_ROOT)/flow/tile/load.tcl
 source $::env(PROJECT_ROOT)/flow/tile/report.tcl
 set ::clock_tree_built 1

@@ -1,5 +1,5 @@
 .PHONY: tile tile-synth tile-abstract tile-floorplan tile-pdn tile-farms tile-place tile-cts tile-route \
-	tile-final tile-views tile-pictures tile-lef tile-early tile-early-placed tile-clean tile-b
+	tile-eco tile-final tile-views tile-pictures tile-lef tile-early tile-early-placed tile-clean tile-b
 
 # REVISION
 # Revision B cedes a strip along the notch's south edge. It builds in its own folder with its own
@@ -38,6 +38,13 @@ TILE_BANK_GDS    ?= $(TILE_BANK_VIEWS)/sb_bank.gds
 # its own end.
 TILE_ROUTE_ITERATIONS ?= 1
 
+# The post-route repair stage keeps this much hold margin (ps) at the fast corner, and its
+# detailed route runs to its own end unless TILE_ECO_ITERATIONS stops it. Fill and the views
+# take TILE_FINAL_SOURCE: 5_route, or 5_2_eco once the repair stage has been run to its end.
+TILE_ECO_HOLD_MARGIN ?= 10
+TILE_ECO_ITERATIONS  ?=
+TILE_FINAL_SOURCE    ?= 5_route
+
 tile: tile-views tile-picture tile-pictures tile-early-placed
 
 tile-synth: $(TILE_SYNTH)
@@ -47,6 +54,7 @@ tile-pdn: $(TILE_BUILD)/2_pdn.odb
 tile-place: $(TILE_BUILD)/3_place.odb
 tile-cts: $(TILE_BUILD)/4_cts.odb
 tile-route: $(TILE_BUILD)/5_route.odb
+tile-eco: $(TILE_BUILD)/5_2_eco.odb
 tile-final: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds
 tile-views: $(addprefix $(TILE_BUILD)/views/sb_tile,.lef _slow.lib _typical.lib _fast.lib .v .gds)
 tile-lef: $(TILE_BUILD)/sb_tile.lef
@@ -80,7 +88,9 @@ TILE_BANK_SDC := $(PROJECT_ROOT)/flow/constraints/bank/func.sdc
 
 TILE_STAGE = mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/reports $(TILE_BUILD)/abstract && \
 	cd $(PROJECT_ROOT) && BUILD_DIR=$(TILE_BUILD) TILE_REVISION=$(TILE_REVISION) DONT_USE="$(ASAP7_DONT_USE)" \
-	BANK_VIEWS=$(TILE_BANK_VIEWS) BANK_CHAINS=$(TILE_BANK_CHAINS) ROUTE_ITERATIONS=$(TILE_ROUTE_ITERATIONS)
+	BANK_VIEWS=$(TILE_BANK_VIEWS) BANK_CHAINS=$(TILE_BANK_CHAINS) ROUTE_ITERATIONS=$(TILE_ROUTE_ITERATIONS) \
+	ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) ECO_ROUTE_ITERATIONS=$(TILE_ECO_ITERATIONS) \
+	FINAL_SOURCE=$(TILE_FINAL_SOURCE)
 
 # Each stage's wall time and peak memory go beside its log.
 TILE_TIMED = /usr/bin/time -f "stage time: %e s wall, %M KB peak" -o
@@ -128,7 +138,14 @@ $(TILE_BUILD)/5_1_grt.odb: $(TILE_BUILD)/4_cts.odb $(TILE_FLOW)/global_route.tcl
 $(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/5_1_grt.odb $(TILE_FLOW)/route.tcl
 	$(call tile_stage,5_route,route.tcl)
 
-$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/5_route.odb $(TILE_FLOW)/final.tcl $(TILE_FLOW)/report.tcl \
+# Post-route repair: slew, setup and hold on the extracted wires, then a second detailed route
+# of every signal net from the kept guides (the router in OpenROAD 26Q2 does not route a
+# routed database incrementally).
+$(TILE_BUILD)/5_2_eco.odb: $(TILE_BUILD)/5_route.odb $(TILE_FLOW)/eco.tcl $(TILE_FLOW)/report.tcl \
+		$(TILE_LOADS)
+	$(call tile_stage,5_2_eco,eco.tcl)
+
+$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/$(TILE_FINAL_SOURCE).odb $(TILE_FLOW)/final.tcl $(TILE_FLOW)/report.tcl \
 		$(TILE_LOADS)
 	$(call tile_stage,6_final,final.tcl)
 

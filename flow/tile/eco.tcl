@@ -1,0 +1,119 @@
+read_db $::env(BUILD_DIR)/5_route.odb
+source $::env(PROJECT_ROOT)/flow/tile/load.tcl
+source $::env(PROJECT_ROOT)/flow/tile/report.tcl
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/flow/constraints/tile/func.sdc
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set reports $::env(BUILD_DIR)/reports
+
+# POST-ROUTE REPAIR
+# Timing is repaired on the routed wires' own parasitics, each corner reading the one set of
+# extraction rules: slew on the long wires that the router drew, then setup, then hold with the
+# test controls free as in the tree stage. Cells that were there before stay where they are;
+# only new and resized cells move. Nets that the repair creates have no parasitics until they
+# are routed (EST-0027), so the stage's own report after the second route is what counts.
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/5_2_eco_before.spef
+foreach corner $corners {
+  read_spef -corner $corner $::env(BUILD_DIR)/5_2_eco_before.spef
+}
+stage_report 5_2_eco_before
+
+# Each net's pins, with their cells' masters, so that a resized cell counts as a change.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before {}
+foreach net [$block getNets] {
+  dict set before [$net getName] [net_signature $net]
+}
+set old_insts {}
+foreach inst [$block getInsts] {
+  dict set old_insts [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+
+repair_design -verbose
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 40 -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# LEGALISE THE NEW CELLS
+# Cells that kept their master are locked; new and resized ones find room around them.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_insts $name] && [dict get $old_insts $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set new_insts 0
+foreach inst [$block getInsts] {
+  if {![dict exists $old_insts [$inst getName]]} {
+    incr new_insts
+  }
+}
+set changed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+    incr changed
+  }
+}
+puts "post-route repair: $new_insts new cells, $changed nets changed"
+
+# New guides for the changed nets; the others keep the first global route's.
+global_route -end_incremental
+global_connect
+
+# DETAILED ROUTE
+# The detailed router in OpenROAD 26Q2 routes every net that has guides and takes wires that are
+# already there as obstacles: on this database, with only the changed nets' wires removed, its
+# first iteration counted 1.4 million violations at 70% and was stopped. So every signal net's
+# wires go, and the nets are routed again from their guides. ECO_ROUTE_ITERATIONS ends it early.
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+set options {}
+if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {
+  lappend options -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+}
+detailed_route -output_drc $reports/5_2_eco_drc.rpt -output_maze $reports/5_2_eco_maze.log \
+  -drc_report_iter_step 5 -verbose 1 {*}$options
+check_antennas -report_file $reports/5_2_eco_antennas.txt
+
+write_db $::env(BUILD_DIR)/5_2_eco.odb
+
+# REPORTS
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/5_2_eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $::env(BUILD_DIR)/5_2_eco.spef
+}
+stage_report 5_2_eco

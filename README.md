@@ -24,18 +24,22 @@ outline), with one later change to `sb_regs` that leaves every output and
 register equal (specification, changes after the freeze). Figures come from
 the run named in each row. The bank is signed off (SIGNOFF PASS, rebuilt from
 the sources of commit `6a80b6f` with the same figures as before). The tile is
-routed in a first pass by the flow of commit `adf8d58`, whose detailed route
-stops after two iterations, with 1,217 router violations left
-(`runs/tile_signoff.rst`). Its full sign-off run was stopped in DRC, so the
-tile's figures come from that run's finished checks and from a run of the
-remaining checks without DRC.
+routed in a first pass by the flow of commit `adf8d58` (run 2), whose detailed
+route stops after two iterations, with 1,217 router violations left
+(`runs/tile_signoff.rst`). The tile's figures come from one full
+`signoff run signoff/tile.toml --record` on that database, every check in
+both modes (`runs/tile_repair.rst`): the function, logic, grid, macro,
+placement, power and timing-constraint checks pass, and routing, DRC, LVS,
+IR drop, slack and electrical stay open with their figures. Since then the
+placement stage spreads the BIST over the whole west arm; that change has
+been judged at global route only.
 
 | target | requirement | measured | where |
 |---|---|---|---|
 | core clock, bank | 1.0 GHz, SS | setup +2.5 ps, hold +5.3 ps (FF), extracted | `runs/bank_route.rst` |
-| core clock, tile | 1.0 GHz, SS | setup +7.3 ps (SS), hold -5.6 ps (FF), sign-off's timing on the routed tile | `runs/tile_signoff.rst` |
+| core clock, tile | 1.0 GHz, SS | setup +7.3 ps (SS), hold -5.6 ps (FF, 6 endpoints), sign-off's timing on the routed tile | `runs/tile_repair.rst` |
 | fabric clock | 500 MHz | met at placement, crossings over 600 ps inside their 1 ns bound | `runs/tile_place.rst` |
-| flat timing across both levels | setup and hold met | not run on the routed tile | `make flat-timing` |
+| flat timing across both levels | setup and hold met | fails: func setup -38.6 ps at SS (an output port, whose budget counts from a bank register here), hold -5.6 ps at FF (request queue) and -4.3 ps across a bank boundary (both modes); shift setup +424.6 ps | `runs/tile_repair.rst` |
 | ten-pass March C- | at most 2,700 cycles | 2,567 | bench `+test=march` |
 | link throughput | at least 995 accesses per 1,000 cycles | 1,000 | bench `+test=stream` |
 | read latency | at most 9 cycles | 8, checked on every read | bench, all runs; `make targets` |
@@ -48,8 +52,9 @@ remaining checks without DRC.
 | routing layers | bank M1 to M6, top M1 to M7, power M8 and M9 | bank M2 to M6 signal, M6 supply pins; top M2 to M7 signal, M8 and M9 grid | `runs/bank_route.rst`, `runs/tile_signoff.rst` |
 | SLVT share | at most 25% | bank 8.8% routed, tile 9.2% routed | run records |
 | clock skew and insertion, bank | none stated | skew 57.6 ps, mean insertion 263 ps at SS | `runs/bank_route.rst` |
-| static IR drop | at most 3% per rail, bank and top together | bank 0.37% (of its 0.75% share); top not judged yet | `runs/bank_route.rst` |
-| DRC, LVS | no class of error beyond a stock block's | bank clean; top has 1,217 router violations, decks not judged yet | `runs/tile_signoff.rst` |
+| clock skew and insertion, tile | none stated | skew 103.7 ps, insertion 679.8 ps at SS, from sign-off's report | `make targets`, `runs/tile_repair.rst` |
+| static IR drop | at most 3% per rail, bank and top together | bank 0.37% and 0.37% (of its 0.75% share); top VDD 5.77%, VSS 7.18% at the banks' single load nodes, which the sign-off command places at each bank's centre (open, see below); its standard-cell nodes reach 2.29% (VDD) and 1.82% (VSS) at worst | `runs/bank_route.rst`, `runs/tile_repair.rst` |
+| DRC, LVS | no class of error beyond a stock block's | bank clean; top: 150 DRC markers in 13 rules on the fifth of its windows that sign-off checks, 1,080 router markers and 380 net shorts, LVS 5 shorts (one VDD to VSS) | `runs/tile_repair.rst` |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (tile); 27 of 30, 95% in control (bank) | `signoff run --only mutants` |
 | coverage | 90% lines and branches | 99.2% lines, 98.8% branches | `signoff run --only coverage` |
 
@@ -70,12 +75,15 @@ Closed:
   (`runs/bank_route.rst`).
 - The tile is routed in a first pass and has its GDS and views (LEF abstract,
   Liberty at SS, TT and FF each written alone, netlist, GDS) from that
-  database (`runs/tile_signoff.rst`). On sign-off's extraction its setup is
-  met at SS (+7.3 ps). Sign-off's function and logic checks pass on it:
+  database (`runs/tile_signoff.rst`), and one full `signoff run
+  signoff/tile.toml` in both modes (`runs/tile_repair.rst`). On sign-off's
+  extraction its setup is met at SS (+7.3 ps). These checks pass on it:
   bench, coverage, mutants, gate simulation of every bench run on the routed
-  netlist, structure and crossings, and equivalence with the synthesised
-  netlist and the RTL once the banks' rewired chain inputs are held low in
-  functional mode. The grid, macro and placement checks pass on it.
+  netlist, size, design, structure, crossings, equivalence with the
+  synthesised netlist and the RTL (the banks' rewired chain inputs held low in
+  functional mode), placement, macros, grid, power (283.3 mW), corners,
+  parasitics, clocks, SDC, constrained endpoints, exceptions, levels, goals and
+  the record (`runs/signoff.csv`).
 - The Murphi models of the credit link and the bank pipeline pass
   (`make model`), and the reference model and the generated cases agree
   (`make check-cases`).
@@ -91,26 +99,39 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- The tile's detailed route was stopped after two iterations and left 1,217
-  violations, 788 of them in the west arm where the BIST sits packed at the
-  foot of its region, so the tile is not DRC clean. Sign-off's DRC on the
-  tile did not finish (12 of its 448 windows had run for over ten minutes),
-  and the full sign-off run was stopped there. The remaining checks ran
-  without DRC; what they found is in `runs/tile_signoff.rst` and
-  `signoff/pending`.
-- LVS traces 5 shorts in the tile's GDS, one between VDD and VSS, left by
-  the router.
-- Hold at FF misses by up to 5.6 ps inside the request queue (five paths),
-  in both modes. No repair step runs after detailed routing yet.
-- The tile's clock tree spreads its registers widely (345 to 828 ps at SS
-  after the tree of run 1, most between 700 and 800 ps).
-- `make flat-timing` fails: `sta` does not match many of the tile SPEF's
-  names, whose cells carry `/` inside their names, to the netlist, and 63,876
-  drivers are left without parasitics. The check's reading of the tile needs
-  mending before it gives a figure.
-- `make targets` has no tile sign-off report to read, so the tile's targets
-  (notch keep-out, layers, clocks, the IR-drop sum) have no figure.
-- Revision B is not placed or routed, and the pin comparison has not run on
+- The tile's full sign-off run ends SIGNOFF FAIL: its open checks are
+  routing, DRC, LVS, IR drop, slack and electrical, and nine more failed only
+  because their pending rows had gone stale, which are now removed (that run
+  has not been repeated since). The tile's detailed route was stopped after
+  two iterations: sign-off's router check counts 1,080 markers (676 shorts on
+  M3) and 380 net shorts, its DRC 150 markers in 13 rules on the fifth of the
+  windows that it checks, mostly in the west arm and at two request pins,
+  and LVS 5 shorts, one between VDD and VSS.
+- Hold at FF misses by 5.6 ps (6 endpoints inside the request queue) in both
+  modes, and 186 pins break the 320 ps slew limit at SS on long wires drawn
+  round the band's congestion. A post-route repair stage (`make tile-eco`)
+  fixed both in a trial on the routed database (232 hold buffers, 72 slew
+  buffers), but OpenROAD's detailed router here cannot route a routed
+  database incrementally, so the stage routes every net again; that has not
+  been run (`runs/tile_repair.rst`).
+- Global route still overflows in the band (1,879 after the BIST was spread,
+  against 1,837 before): the request queue sits in the band's western half
+  beside its pins and drives all four columns from there.
+- IR drop (item marked `tool:`): the sign-off command hangs each bank's
+  34.44 mW on one node at the bank's centre, and the tile reads 5.77% (VDD)
+  and 7.18% (VSS) there against 2.25%, while its standard-cell nodes reach
+  2.29% and 1.82%. No own check with the banks' current spread over their
+  supply pins stands in yet, and `make targets` fails the sum of both levels
+  on this figure.
+- The tile's clock tree: skew 103.7 ps and insertion 679.8 ps at SS
+  (`make targets`), with the top's registers spread widely.
+- Flat timing across both levels fails: at SS the output port `ret_data[250]`
+  misses by 38.6 ps when its budget counts from a bank register's clock
+  arrival, and at FF hold misses by 4.3 ps across a bank boundary
+  (`u_bank4/ret_data[2]` into `u_column0`) in both modes, which the tile's
+  own sign-off, reading the bank's Liberty view, does not show.
+- Revision B is built through global route only (overflow 3,624, setup
+  -7.2 ps on placement estimates), and the pin comparison has not run on
   final views.
 - The top's own cell count, 25,603, is above the estimate of 18,000 (and
   under the ceiling). The request queue and the code stores take most of it.
@@ -143,6 +164,7 @@ OpenROAD, Verilator, KLayout, Python 3, and `rumur` for the protocol models
 | `make cases`, `make check-cases` | regenerate or check `tests/cases/` from `model/gen_cases.py` |
 | `make bench`, `make mutants` | the bench and the mutants through `signoff` |
 | `make bank`, `make tile`, `make tile-b` | each level to GDS and views, one database per stage under `build/` (`tile-b` is revision B, in `build/tile_b/`) |
+| `make -f flow/Makefile tile-eco`, then `TILE_FINAL_SOURCE=5_2_eco` | post-route repair of the routed tile (slew, setup, hold on the extracted wires) and a second detailed route; not yet run to its end |
 | `make -k signoff` | both levels from their sources, each level's full `signoff run`, then the own checks (hours) |
 | `make scan-sim`, `make xsim`, `make flat-timing`, `make targets`, `make targets-b`, `make pin-compare` | the own checks, below |
 | `make bank-picture`, `make tile-picture` | layout pictures of the placed databases |
@@ -179,18 +201,22 @@ condition is not seen.
 `make flat-timing` links the tile's final netlist with the eight bank netlists
 in `sta`, reads the tile's SPEF and each bank's under its instance path, and
 reports setup at SS and hold at FF for both modes, one corner a session, with
-the specification's derates. On the routed tile it fails: the tile's cells
-carry `/` inside their names (the flattened hierarchy), and `sta` finds many
-of the SPEF's names nowhere in the netlist (`instance u_bist/u_regs/_1592_:A1
-not found`), so 63,876 drivers are left without parasitics and every session
-fails on that count. No figure comes from it yet.
+the specification's derates. The tile's SPEF has `|` for its divider, since
+its cell names hold `/`; `read_spef` escapes those against the session's own
+divider, which therefore stays `/` (set to `|`, as before, it left 63,876
+drivers without parasitics). On the routed tile and the sign-off run's
+SPEF every loaded driver is annotated, and the check fails on real misses:
+func setup -38.6 ps at SS on an output port, hold -5.6 ps at FF and -4.3 ps
+across a bank boundary (`runs/tile_repair.rst`). Each of the four sessions
+took about ten minutes with four side by side.
 
 `make targets` reads the databases and both levels' sign-off reports and holds
 them to the targets that `signoff` does not judge: bank utilization (54%
 within 2 points), channel widths and the notch keep-out, routing layers, the
 SLVT share, clock skew and insertion (reported), read latency from the gate
 simulation logs, and the sum of both levels' IR drop per rail. On the routed
-bank every bank target passes; the tile's fail as missing.
+bank and tile every target passes but the IR-drop sum, which fails on the
+tile's figure (VDD 6.139%, VSS 7.558% against 3%; see the IR row above).
 
 `make pin-compare` reads both revisions' LEF abstracts and final GDS. The pin
 sets must be equal, every request pin (the notch's south edge) must have moved
