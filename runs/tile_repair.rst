@@ -127,6 +127,13 @@ sign-off reports. Across a bank boundary the worst hold paths are
 sign-off timing, which reads the bank's Liberty view, listed only the five
 request-queue paths. The check fails on these misses.
 
+After the change, the bad input of ``tests/cases/flat_timing_bad_inputs.sh``
+that reads the bank's SPEF twice under ``u_bank6`` and never under
+``u_bank7`` was run again on this session's sign-off outputs (func at SS): it
+fails on ``22892 loaded drivers without parasitics (parasitics.rpt):
+u_bank7/_15831_/Y ...``, so the annotation count still catches a SPEF read
+under the wrong instance.
+
 Revision B through global route
 -------------------------------
 
