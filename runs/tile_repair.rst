@@ -260,3 +260,17 @@ register's clock arrival (``u_bank5/read_data[222]``); shift setup +424.6
 ps; func hold -5.6 ps at FF (TNS -40.6 ps) and shift hold -4.3 ps (TNS -18.9
 ps). Across a bank boundary the worst setup is +42.0 ps and the worst hold
 -4.3 ps (the four paths listed above).
+
+Not done, and next
+------------------
+
+- The repair stage's second detailed route has not been run to its end, so
+  no routed database with the repair exists; fill and the views still come
+  from the first route (``TILE_FINAL_SOURCE=5_route``).
+- The committed flow (BIST spread) has been judged at global route only.
+- The band's overflow (request queue in its western half) has no fix yet.
+- No own check of the tile's IR drop with each bank's current spread over its
+  M6 supply stripes.
+- Hold across the bank boundary (-4.3 ps in flat timing) is not covered by
+  the tile's hold margin, which sign-off's bank view hides.
+- Revision B has not been routed in detail.

@@ -94,8 +94,9 @@ Closed:
 - RTL freeze, with the tile outline derived from the routed bank and the
   band's measured wiring (`doc/spec.rst`, RTL freeze and outline).
 - Revision B is a switch of the same flow (`make tile-b`) with its own
-  sign-off configuration; its floorplan and grid have been built, and the pin
-  comparison passes on floorplan-stage abstracts of both revisions.
+  sign-off configuration; it has been built through global route
+  (`runs/tile_repair.rst`), and the pin comparison passes on floorplan-stage
+  abstracts of both revisions.
 
 Open (each stands in `signoff/pending` with its figure):
 
