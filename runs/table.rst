@@ -180,3 +180,13 @@ flow's own figure on placement estimates.
      - not reached
      - 38,772 cells
      - ``tile_repair.rst``
+   * - tile, post-route repair with every signal net routed again (two iterations)
+     - tile
+     - repair done; iteration 0 of the second route ended, iteration 1 running at landing
+     - not measured
+     - not measured
+     - +10.0 (repair's estimate)
+     - 1,837
+     - 8,870 after iteration 0 (run 2's first route: 8,757)
+     - +304 cells
+     - ``tile_repair.rst``

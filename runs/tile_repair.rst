@@ -39,8 +39,15 @@ Trial on run 2's routed database (11 threads):
   routed database. The stage therefore now removes every signal net's wires
   after the repair and routes all nets again from their guides, which costs
   one full detailed route (67 minutes for two iterations at 15 threads in
-  run 2). That version has not been run: ``TILE_FINAL_SOURCE`` stays at
-  ``5_route``, and fill and the views are still taken from the first route.
+  run 2). ``TILE_FINAL_SOURCE`` stays at ``5_route``, so fill and the views
+  are still taken from the first route.
+- That version was started on run 2's routed database at nine threads with
+  two iterations (``TILE_ECO_ITERATIONS=1``), beside another detailed route.
+  The repair came out the same (304 new cells, 655 nets changed), and the
+  router's iteration 0 ended at 8,870 violations, against 8,757 for run 2's
+  first route, so routing every net again from the kept guides behaves as a
+  first route does. Iteration 0 took about 40 minutes. Iteration 1 had not
+  ended at landing, so this record has no figure of the repaired database.
 
 Repair at global route instead
 ------------------------------
@@ -94,6 +101,11 @@ Judged at global route on the flow's scripts (four threads; placement
      - 1,347,680 um
      - -12.4 ps, +15.0 ps
      - 5,895
+
+The spread placement's global route went on to the detailed router at five
+threads, with no iteration limit, beside the runs above. Its iteration 0
+ended at 9,123 violations, against 8,757 for run 2 at the same stage
+(``Number of violations = 9123.``). Iteration 1 had not ended at landing.
 
 The congestion map (``runs/tile_spread_grt_congestion.png``, same scale as
 run 2's: light green under 50%, yellow to 75%, orange to 90%, red above, of
@@ -264,8 +276,9 @@ ps). Across a bank boundary the worst setup is +42.0 ps and the worst hold
 Not done, and next
 ------------------
 
-- The repair stage's second detailed route has not been run to its end, so
-  no routed database with the repair exists; fill and the views still come
+- The repair stage's second detailed route has not been run to its end
+  (it was in iteration 1 at landing), so no routed database
+  with the repair exists; fill and the views still come
   from the first route (``TILE_FINAL_SOURCE=5_route``).
 - The committed flow (BIST spread) has been judged at global route only.
 - The band's overflow (request queue in its western half) has no fix yet.

@@ -113,8 +113,9 @@ Open (each stands in `signoff/pending` with its figure):
   round the band's congestion. A post-route repair stage (`make tile-eco`)
   fixed both in a trial on the routed database (232 hold buffers, 72 slew
   buffers), but OpenROAD's detailed router here cannot route a routed
-  database incrementally, so the stage routes every net again; that has not
-  been run (`runs/tile_repair.rst`).
+  database incrementally, so the stage routes every net again. That second
+  route behaves as a first one (8,870 violations after iteration 0, against
+  8,757) and had not ended at landing (`runs/tile_repair.rst`).
 - Global route still overflows in the band (1,879 after the BIST was spread,
   against 1,837 before): the request queue sits in the band's western half
   beside its pins and drives all four columns from there.
