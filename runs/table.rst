@@ -162,12 +162,12 @@ flow's own figure on placement estimates.
      - ``tile_repair.rst``
    * - tile, BIST spread over the west arm (density 0.155)
      - tile
-     - global route
+     - global route; detailed route through iteration 1, running at landing
      - -12.4
      - -14.0
      - +15.0
      - 1,879
-     - not reached
+     - 1,202 router markers after iteration 1 (run 2: 1,217)
      - 39,371 cells
      - ``tile_repair.rst``
    * - tile revision B, BIST spread

@@ -104,8 +104,22 @@ Judged at global route on the flow's scripts (four threads; placement
 
 The spread placement's global route went on to the detailed router at five
 threads, with no iteration limit, beside the runs above. Its iteration 0
-ended at 9,123 violations, against 8,757 for run 2 at the same stage
-(``Number of violations = 9123.``). Iteration 1 had not ended at landing.
+ended at 9,123 violations, against 8,757 for run 2 at the same stage, and
+iteration 1 at 1,202, against 1,217 (1 h 47 min for iteration 1 at five
+threads). The router's table after iteration 1::
+
+    Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0     64      0     78      0     17      0      7      0
+    EOL                  0      1      5      0     12      0      2      0      3      0      2
+    Metal Spacing        5      2     82      0      5      0     20      0     12      0      4
+    Recheck              4     52     31      0      4      0      0      0      0      0      0
+    Short                0      2    663      0      3      0      1      0      2      0      0
+    eolKeepOut           0     48      7      0     40      0      8      0     16      0      0
+
+The shorts on M3 (663, against 685 in run 2) did not fall with the BIST
+spread. Where they lie is not known yet, because the router writes its
+marker report only at its end, and the run was still in iteration 2 at
+landing. So the spread has not been shown to help the detailed route.
 
 The congestion map (``runs/tile_spread_grt_congestion.png``, same scale as
 run 2's: light green under 50%, yellow to 75%, orange to 90%, red above, of
@@ -280,7 +294,8 @@ Not done, and next
   (it was in iteration 1 at landing), so no routed database
   with the repair exists; fill and the views still come
   from the first route (``TILE_FINAL_SOURCE=5_route``).
-- The committed flow (BIST spread) has been judged at global route only.
+- The committed flow (BIST spread) has been judged at global route and
+  through two detailed-route iterations, with no fall in violations.
 - The band's overflow (request queue in its western half) has no fix yet.
 - No own check of the tile's IR drop with each bank's current spread over its
   M6 supply stripes.

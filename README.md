@@ -32,7 +32,7 @@ both modes (`runs/tile_repair.rst`): the function, logic, grid, macro,
 placement, power and timing-constraint checks pass, and routing, DRC, LVS,
 IR drop, slack and electrical stay open with their figures. Since then the
 placement stage spreads the BIST over the whole west arm; that change has
-been judged at global route only.
+been judged at global route and through two detailed-route iterations only.
 
 | target | requirement | measured | where |
 |---|---|---|---|
@@ -118,7 +118,9 @@ Open (each stands in `signoff/pending` with its figure):
   8,757) and had not ended at landing (`runs/tile_repair.rst`).
 - Global route still overflows in the band (1,879 after the BIST was spread,
   against 1,837 before): the request queue sits in the band's western half
-  beside its pins and drives all four columns from there.
+  beside its pins and drives all four columns from there. With the BIST
+  spread, the detailed route still had 1,202 violations after two
+  iterations (663 shorts on M3), against 1,217.
 - IR drop (item marked `tool:`): the sign-off command hangs each bank's
   34.44 mW on one node at the bank's centre, and the tile reads 5.77% (VDD)
   and 7.18% (VSS) there against 2.25%, while its standard-cell nodes reach
