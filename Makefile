@@ -40,7 +40,7 @@ TILE_SIGNOFF   ?= build/signoff/tile
 TILE_B_SIGNOFF ?= build/signoff/tile_b
 FLAT_OPTIONS   ?=
 
-.PHONY: flat-timing targets targets-b pin-compare
+.PHONY: flat-timing targets targets-b pin-compare tile-ir
 
 flat-timing:
 	python3 checks/flat_timing.py --bank $(BANK_SIGNOFF) --tile $(TILE_SIGNOFF) --jobs 2 $(FLAT_OPTIONS) \
@@ -48,6 +48,10 @@ flat-timing:
 
 targets:
 	openroad -python -no_splash -exit checks/targets.py --bank $(BANK_SIGNOFF) --tile $(TILE_SIGNOFF)
+
+# Static IR drop of the routed tile, each bank's current at its M6 pins
+tile-ir:
+	$(PYTHON_EXE) checks/tile_ir.py --bank-report $(BANK_SIGNOFF)/report.json --tile-report $(TILE_SIGNOFF)/report.json
 
 # Revision B's notch as the specification gives it
 TILE_B_NOTCH := 100 287.33 516 428.62
@@ -67,7 +71,7 @@ pin-compare:
 # Run with make -k, so that one failing step leaves the rest to run.
 .PHONY: signoff signoff-bank signoff-tile signoff-tile-b
 
-signoff: signoff-bank signoff-tile signoff-tile-b scan-sim xsim flat-timing targets targets-b pin-compare
+signoff: signoff-bank signoff-tile signoff-tile-b scan-sim xsim flat-timing targets targets-b tile-ir pin-compare
 
 signoff-bank:
 	$(FLOW) bank

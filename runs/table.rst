@@ -190,3 +190,13 @@ flow's own figure on placement estimates.
      - 8,870 after iteration 0 (run 2's first route: 8,757)
      - +304 cells
      - ``tile_repair.rst``
+   * - tile, post-route repair and a second route of four iterations (flow of ``adf8d58`` with the repair stage)
+     - tile
+     - routed, fill, GDS, views, full sign-off (SIGNOFF OPEN)
+     - met (slack 36 of 36)
+     - 0.0
+     - met (flow's report +4.1)
+     - 1,837
+     - 57 router markers; 34 deck markers at two request pins
+     - 39,192 cells
+     - ``tile_eco.rst``

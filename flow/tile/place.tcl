@@ -63,23 +63,7 @@ foreach inst [$block getInsts] {
 set arm_blockages [list \
   [create_blockage -region [list 0 0 516 [lindex $arm 1]]] \
   [create_blockage -region [list [lindex $arm 2] [lindex $arm 1] 516 [lindex $arm 3]]]]
-# The BIST's 10,566 cells, with their padding, cover about a seventh of the arm. At a target
-# density of 0.35 they packed into the arm's lower half, next to the band, and 788 of the 1,217
-# violations left after two detailed-route iterations lay there. The target is now their own
-# share of the arm and a tenth more (0.155), so they fill all of it. At global route most of the
-# arm's 4 um bins then stood at 50 to 90% of their busiest layer's tracks, with a few above,
-# where the lower half had been above 90% throughout (runs/tile_repair.rst).
-set bist_area 0
-foreach inst $bist {
-  set master [$inst getMaster]
-  set site_width [[$master getSite] getWidth]
-  incr bist_area [expr {([$master getWidth] + 2 * $site_width) * [$master getHeight]}]
-}
-set arm_area [expr {[ord::microns_to_dbu [expr {[lindex $arm 2] - [lindex $arm 0]}]] * \
-  double([ord::microns_to_dbu [expr {[lindex $arm 3] - [lindex $arm 1]}]])}]
-set bist_density [format %.3f [expr {1.1 * $bist_area / $arm_area}]]
-puts "BIST target density: $bist_density"
-global_placement -skip_initial_place -density $bist_density -pad_left 1 -pad_right 1
+global_placement -skip_initial_place -density 0.35 -pad_left 1 -pad_right 1
 # Global placement leaves some BIST cells on the blocked band, up to about 100 um off the arm.
 detailed_placement -max_displacement {2000 400}
 foreach blockage $arm_blockages {

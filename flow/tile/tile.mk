@@ -1,5 +1,5 @@
 .PHONY: tile tile-synth tile-abstract tile-floorplan tile-pdn tile-farms tile-place tile-cts tile-route \
-	tile-eco tile-final tile-views tile-pictures tile-lef tile-early tile-early-placed tile-clean tile-b
+	tile-eco tile-grid tile-final tile-views tile-pictures tile-lef tile-early tile-early-placed tile-clean tile-b
 
 # REVISION
 # Revision B cedes a strip along the notch's south edge. It builds in its own folder with its own
@@ -38,12 +38,14 @@ TILE_BANK_GDS    ?= $(TILE_BANK_VIEWS)/sb_bank.gds
 # its own end.
 TILE_ROUTE_ITERATIONS ?= 1
 
-# The post-route repair stage keeps this much hold margin (ps) at the fast corner, and its
-# detailed route runs to its own end unless TILE_ECO_ITERATIONS stops it. Fill and the views
-# take TILE_FINAL_SOURCE: 5_route, or 5_2_eco once the repair stage has been run to its end.
+# The post-route repair stage keeps this much hold margin (ps) at the fast corner. Its second
+# detailed route stops after iteration TILE_ECO_ITERATIONS. Four iterations took 120 minutes on
+# 12 threads and left 57 violations, the last two taking 14 and 10 minutes. Fill and the views
+# take TILE_FINAL_SOURCE: the repaired database, 5_3_grid for the denser supply mesh on it, or
+# 5_route.
 TILE_ECO_HOLD_MARGIN ?= 10
-TILE_ECO_ITERATIONS  ?=
-TILE_FINAL_SOURCE    ?= 5_route
+TILE_ECO_ITERATIONS  ?= 3
+TILE_FINAL_SOURCE    ?= 5_2_eco
 
 tile: tile-views tile-picture tile-pictures tile-early-placed
 
@@ -55,6 +57,7 @@ tile-place: $(TILE_BUILD)/3_place.odb
 tile-cts: $(TILE_BUILD)/4_cts.odb
 tile-route: $(TILE_BUILD)/5_route.odb
 tile-eco: $(TILE_BUILD)/5_2_eco.odb
+tile-grid: $(TILE_BUILD)/5_3_grid.odb
 tile-final: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds
 tile-views: $(addprefix $(TILE_BUILD)/views/sb_tile,.lef _slow.lib _typical.lib _fast.lib .v .gds)
 tile-lef: $(TILE_BUILD)/sb_tile.lef
@@ -144,6 +147,10 @@ $(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/5_1_grt.odb $(TILE_FLOW)/route.tcl
 $(TILE_BUILD)/5_2_eco.odb: $(TILE_BUILD)/5_route.odb $(TILE_FLOW)/eco.tcl $(TILE_FLOW)/report.tcl \
 		$(TILE_LOADS)
 	$(call tile_stage,5_2_eco,eco.tcl)
+
+# Denser M8 and M9 straps on the routed database
+$(TILE_BUILD)/5_3_grid.odb: $(TILE_BUILD)/5_2_eco.odb $(TILE_FLOW)/grid.tcl $(TILE_FLOW)/outline.tcl
+	$(call tile_stage,5_3_grid,grid.tcl)
 
 $(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/$(TILE_FINAL_SOURCE).odb $(TILE_FLOW)/final.tcl $(TILE_FLOW)/report.tcl \
 		$(TILE_LOADS)

@@ -11,7 +11,7 @@ pseudo-request generator with a MISR for functional tests, a fail-bit-map
 collector and an AHB-Lite slave. The tile wraps around the tag pipeline's
 notch and ships in two outline revisions.
 
-![Tile, revision A, routed with fill: eight banks (blue) in two rows under the band and the west arm (grey rows), the notch (hatched), the pin rows (dark red) and the M7 straps](runs/tile_final.png)
+![Tile, revision A, repaired after routing, routed again and filled: eight banks (blue) in two rows under the band and the west arm (grey rows), the notch (hatched), the pin rows (dark red) and the M7 straps](runs/tile_eco_final.png)
 
 The specification is in `doc/`: `spec.rst` (structure, pipelines, floorplan,
 clocking, budgets), `interface.rst` (every port and register, fully enough to
@@ -24,20 +24,20 @@ outline), with one later change to `sb_regs` that leaves every output and
 register equal (specification, changes after the freeze). Figures come from
 the run named in each row. The bank is signed off (SIGNOFF PASS, rebuilt from
 the sources of commit `6a80b6f` with the same figures as before). The tile is
-routed in a first pass by the flow of commit `adf8d58` (run 2), whose detailed
-route stops after two iterations, with 1,217 router violations left
-(`runs/tile_signoff.rst`). The tile's figures come from one full
-`signoff run signoff/tile.toml --record` on that database, every check in
-both modes (`runs/tile_repair.rst`): the function, logic, grid, macro,
-placement, power and timing-constraint checks pass, and routing, DRC, LVS,
-IR drop, slack and electrical stay open with their figures. Since then the
-placement stage spreads the BIST over the whole west arm; that change has
-been judged at global route and through two detailed-route iterations only.
+placed and routed by the flow of commit `adf8d58` (run 2,
+`runs/tile_signoff.rst`), then repaired after routing and routed again with
+four detailed-route iterations (`make -f flow/Makefile tile-eco`, 57 router
+markers left), and fill and views are built from that database. The tile's
+figures come from one full `signoff run signoff/tile.toml --record` on it,
+every check in both modes (`runs/tile_eco.rst`): timing (setup, hold, SDC,
+corners, clocks, crossings) and every function, logic, grid, macro,
+placement and power check pass, and routing, DRC, LVS, IR drop and
+electrical stay open with their figures. The run ends SIGNOFF OPEN.
 
 | target | requirement | measured | where |
 |---|---|---|---|
 | core clock, bank | 1.0 GHz, SS | setup +2.5 ps, hold +5.3 ps (FF), extracted | `runs/bank_route.rst` |
-| core clock, tile | 1.0 GHz, SS | setup +7.3 ps (SS), hold -5.6 ps (FF, 6 endpoints), sign-off's timing on the routed tile | `runs/tile_repair.rst` |
+| core clock, tile | 1.0 GHz, SS | met in both modes on sign-off's extraction (slack check 36 of 36); the flow's own report reads setup +15.7 ps at SS and hold +4.1 ps at FF | `runs/tile_eco.rst` |
 | fabric clock | 500 MHz | met at placement, crossings over 600 ps inside their 1 ns bound | `runs/tile_place.rst` |
 | flat timing across both levels | setup and hold met | fails: func setup -38.6 ps at SS (an output port, whose budget counts from a bank register here), hold -5.6 ps at FF (request queue) and -4.3 ps across a bank boundary (both modes); shift setup +424.6 ps | `runs/tile_repair.rst` |
 | ten-pass March C- | at most 2,700 cycles | 2,567 | bench `+test=march` |
@@ -52,9 +52,9 @@ been judged at global route and through two detailed-route iterations only.
 | routing layers | bank M1 to M6, top M1 to M7, power M8 and M9 | bank M2 to M6 signal, M6 supply pins; top M2 to M7 signal, M8 and M9 grid | `runs/bank_route.rst`, `runs/tile_signoff.rst` |
 | SLVT share | at most 25% | bank 8.8% routed, tile 9.2% routed | run records |
 | clock skew and insertion, bank | none stated | skew 57.6 ps, mean insertion 263 ps at SS | `runs/bank_route.rst` |
-| clock skew and insertion, tile | none stated | skew 103.7 ps, insertion 679.8 ps at SS, from sign-off's report | `make targets`, `runs/tile_repair.rst` |
-| static IR drop | at most 3% per rail, bank and top together | bank 0.37% and 0.37% (of its 0.75% share); top VDD 5.77%, VSS 7.18% at the banks' single load nodes, which the sign-off command places at each bank's centre (open, see below); its standard-cell nodes reach 2.29% (VDD) and 1.82% (VSS) at worst | `runs/bank_route.rst`, `runs/tile_repair.rst` |
-| DRC, LVS | no class of error beyond a stock block's | bank clean; top: 150 DRC markers in 13 rules on the fifth of its windows that sign-off checks, 1,080 router markers and 380 net shorts, LVS 5 shorts (one VDD to VSS) | `runs/tile_repair.rst` |
+| clock skew and insertion, tile | none stated | skew 104.9 ps, insertion 679.7 ps at SS, from sign-off's report | `make targets`, `runs/tile_eco.rst` |
+| static IR drop | at most 3% per rail, bank and top together | bank 0.37% and 0.37% (of its 0.75% share); top, with each bank's current at the vias on its supply pins (`make tile-ir`): VDD 4.01%, VSS 15.35% (sums 4.38% and 15.72%); with the denser M8 and M9 mesh of the grid stage, not yet in the final database: VDD 1.44%, VSS 2.76% (sums 1.81% and 3.13%); sign-off's own figure (5.77%, 7.18%) is taken at one node per bank | `runs/tile_ir.rst`, `runs/tile_eco.rst` |
+| DRC, LVS | no class of error beyond a stock block's | bank clean; top: 34 DRC markers in 6 rules on the fifth of its windows that sign-off checks, all at two request pins; 52 router markers and 15 net shorts; LVS 2 shorts (each a rail to signal nets) | `runs/tile_eco.rst` |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (tile); 27 of 30, 95% in control (bank) | `signoff run --only mutants` |
 | coverage | 90% lines and branches | 99.2% lines, 98.8% branches | `signoff run --only coverage` |
 
@@ -73,17 +73,17 @@ Closed:
   `signoff run signoff/bank.toml`, rebuilt from the sources of commit
   `6a80b6f`, gives SIGNOFF PASS, every check in both modes
   (`runs/bank_route.rst`).
-- The tile is routed in a first pass and has its GDS and views (LEF abstract,
-  Liberty at SS, TT and FF each written alone, netlist, GDS) from that
-  database (`runs/tile_signoff.rst`), and one full `signoff run
-  signoff/tile.toml` in both modes (`runs/tile_repair.rst`). On sign-off's
-  extraction its setup is met at SS (+7.3 ps). These checks pass on it:
-  bench, coverage, mutants, gate simulation of every bench run on the routed
-  netlist, size, design, structure, crossings, equivalence with the
-  synthesised netlist and the RTL (the banks' rewired chain inputs held low in
-  functional mode), placement, macros, grid, power (283.3 mW), corners,
-  parasitics, clocks, SDC, constrained endpoints, exceptions, levels, goals and
-  the record (`runs/signoff.csv`).
+- The tile is placed and routed, repaired after routing and routed again
+  (`make -f flow/Makefile tile-eco`), and has its GDS and views (LEF
+  abstract, Liberty at SS, TT and FF each written alone, netlist, GDS) from
+  that database. One full `signoff run signoff/tile.toml` in both modes ends
+  SIGNOFF OPEN (`runs/tile_eco.rst`). These checks pass on it: slack (setup
+  +15.7 ps at SS, hold +4.1 ps at FF), bench, coverage, mutants, gate
+  simulation of every bench run on the routed netlist, size, design,
+  structure, crossings, equivalence with the synthesised netlist and the RTL
+  (the banks' rewired chain inputs held low in functional mode), placement,
+  macros, grid, power (283.3 mW), corners, parasitics, clocks, SDC,
+  constrained endpoints, exceptions, levels and goals.
 - The Murphi models of the credit link and the bank pipeline pass
   (`make model`), and the reference model and the generated cases agree
   (`make check-cases`).
@@ -100,34 +100,31 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- The tile's full sign-off run ends SIGNOFF FAIL: its open checks are
-  routing, DRC, LVS, IR drop, slack and electrical, and nine more failed only
-  because their pending rows had gone stale, which are now removed (that run
-  has not been repeated since). The tile's detailed route was stopped after
-  two iterations: sign-off's router check counts 1,080 markers (676 shorts on
-  M3) and 380 net shorts, its DRC 150 markers in 13 rules on the fifth of the
-  windows that it checks, mostly in the west arm and at two request pins,
-  and LVS 5 shorts, one between VDD and VSS.
-- Hold at FF misses by 5.6 ps (6 endpoints inside the request queue) in both
-  modes, and 186 pins break the 320 ps slew limit at SS on long wires drawn
-  round the band's congestion. A post-route repair stage (`make tile-eco`)
-  fixed both in a trial on the routed database (232 hold buffers, 72 slew
-  buffers), but OpenROAD's detailed router here cannot route a routed
-  database incrementally, so the stage routes every net again. That second
-  route behaves as a first one (8,870 violations after iteration 0, against
-  8,757) and had not ended at landing (`runs/tile_repair.rst`).
-- Global route still overflows in the band (1,879 after the BIST was spread,
-  against 1,837 before): the request queue sits in the band's western half
-  beside its pins and drives all four columns from there. With the BIST
-  spread, the detailed route still had 1,202 violations after two
-  iterations (663 shorts on M3), against 1,217.
-- IR drop (item marked `tool:`): the sign-off command hangs each bank's
-  34.44 mW on one node at the bank's centre, and the tile reads 5.77% (VDD)
-  and 7.18% (VSS) there against 2.25%, while its standard-cell nodes reach
-  2.29% and 1.82%. No own check with the banks' current spread over their
-  supply pins stands in yet, and `make targets` fails the sum of both levels
-  on this figure.
-- The tile's clock tree: skew 103.7 ps and insertion 679.8 ps at SS
+- The tile's sign-off run is open on routing, DRC, LVS, IR drop and
+  electrical. The second detailed route stopped after four iterations (the
+  last two took 24 minutes together): the router check counts 52 markers and
+  15 net shorts (signal to supply on M3, at the M2 to M7 supply via stacks
+  under the M7 straps), LVS 2 shorts, and the DRC deck 34 markers, all at two
+  request pins on the notch's south edge, where the pin row crosses the ends
+  of the M7 straps at x 117.5 and 142.5 um.
+- 111 pins break the 320 ps slew limit at SS (worst 685 ps), on the row-0
+  banks' return nets, which run about 110 um up the channels between the
+  row-1 banks. The channels hold no rows, so the repair can buffer them only
+  where they leave the channel.
+- Global route overflows in the band (1,837): the request queue sits in the
+  band's western half beside its pins and drives all four columns from there.
+- IR drop. The sign-off command hangs each bank's 34.44 mW on one node at the
+  bank's centre (item marked `tool:`, 5.77% and 7.18% there). The own check
+  `make tile-ir` stands in, with each bank's current drawn at the vias on its
+  M6 supply pins, and fails: VDD 4.01% and VSS 15.35% against 2.25%, because
+  the M7 straps carry the row-0 banks' current up to 45 um to the first M8
+  strap of their rail. A grid stage that adds M8 and M9 straps to the routed
+  database (`make -f flow/Makefile tile-grid`) brings this to VDD 1.44% and
+  VSS 2.76% (sums with the bank 1.81% and 3.13% against 3%), VSS worst at the
+  die's south-west corner, farthest from a VSS farm. Fill, views and sign-off
+  have not been run on it. `make targets` still sums sign-off's own figure
+  and fails.
+- The tile's clock tree: skew 104.9 ps and insertion 679.7 ps at SS
   (`make targets`), with the top's registers spread widely.
 - Flat timing across both levels fails: at SS the output port `ret_data[250]`
   misses by 38.6 ps when its budget counts from a bank register's clock
@@ -168,9 +165,10 @@ OpenROAD, Verilator, KLayout, Python 3, and `rumur` for the protocol models
 | `make cases`, `make check-cases` | regenerate or check `tests/cases/` from `model/gen_cases.py` |
 | `make bench`, `make mutants` | the bench and the mutants through `signoff` |
 | `make bank`, `make tile`, `make tile-b` | each level to GDS and views, one database per stage under `build/` (`tile-b` is revision B, in `build/tile_b/`) |
-| `make -f flow/Makefile tile-eco`, then `TILE_FINAL_SOURCE=5_2_eco` | post-route repair of the routed tile (slew, setup, hold on the extracted wires) and a second detailed route; not yet run to its end |
+| `make -f flow/Makefile tile-eco` | post-route repair of the routed tile (slew, setup, hold on the extracted wires) and a second detailed route of four iterations; fill and views take this database (`TILE_FINAL_SOURCE=5_2_eco`) |
+| `make -f flow/Makefile tile-grid` | the denser M8 and M9 mesh on the repaired database; `TILE_FINAL_SOURCE=5_3_grid` builds fill and views from it (not yet signed off) |
 | `make -k signoff` | both levels from their sources, each level's full `signoff run`, then the own checks (hours) |
-| `make scan-sim`, `make xsim`, `make flat-timing`, `make targets`, `make targets-b`, `make pin-compare` | the own checks, below |
+| `make scan-sim`, `make xsim`, `make flat-timing`, `make targets`, `make targets-b`, `make tile-ir`, `make pin-compare` | the own checks, below |
 | `make bank-picture`, `make tile-picture` | layout pictures of the placed databases |
 
 `build/` holds every result and is never committed.
@@ -179,7 +177,7 @@ OpenROAD, Verilator, KLayout, Python 3, and `rumur` for the protocol models
 
 `signoff` does not shift the scan chains, its simulations start from known
 values, it times each level on its own, and some targets are not among its
-checks. Four checks of our own cover these. Each prints one line for each
+checks. Five checks of our own cover these. Each prints one line for each
 item and exits non-zero on any failure, missing file, unparsed report or tool
 error.
 
@@ -222,6 +220,17 @@ simulation logs, and the sum of both levels' IR drop per rail. On the routed
 bank and tile every target passes but the IR-drop sum, which fails on the
 tile's figure (VDD 6.139%, VSS 7.558% against 3%; see the IR row above).
 
+`make tile-ir` stands in for sign-off's IR item on the tile, which loads each
+bank at one node. OpenROAD's PSM writes each rail's grid of the final
+database as a SPICE deck, with the standard cells' loads scaled to the tile
+report's power of its own cells. Each bank's power (the bank report's
+`power_mw`) is then drawn evenly at the M7 to M6 vias on its supply pins, and
+ngspice (KLU) solves the grid with the via farms' points as the supplies.
+Every node must reach a supply, every node's current must balance within
+1 nA, and the standard cells alone must agree with PSM's own solution within
+1%. The worst drop per rail is held to the tile's 2.25% and, with the bank's
+figure, to 3%. It takes about 17 minutes (`runs/tile_ir.rst`).
+
 `make pin-compare` reads both revisions' LEF abstracts and final GDS. The pin
 sets must be equal, every request pin (the notch's south edge) must have moved
 exactly 20.79 um south with its layer and order, every other pin must keep its
@@ -241,4 +250,5 @@ Each check has been seen to fail on a bad input kept in `tests/cases/`:
 | `flat_timing_bad_inputs.sh`: a bank netlist without cells, a bank SPEF read for the wrong instance, a missing run folder | each fails with its reason |
 | `targets_bad_inputs.sh`: a report with bank utilization at 58.3%, and one with the bank's drop raised to 3.1% | each fails its line |
 | `floorplan_broken_chain.tcl` on the placed bank (the CI floorplan check) | chain 1 stops after 591 flops |
+| `tile_ir_bad_inputs.sh`: a bank report with no IR figures, a bank with no M7 to M6 via, a bank stripe left without vias | each fails with its reason |
 | `pin_compare_bad_inputs.sh`: a return pin moved, request pins moved by 18.09 um, a bank cell changed in one GDS, a missing GDS | each fails with its reason |
