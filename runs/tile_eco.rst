@@ -146,6 +146,30 @@ M9 straps to this routed database, and the check then reads VDD 1.44% and VSS
 2.76%; its trials are in ``runs/tile_ir.rst``. Fill, views and sign-off have
 not been run on the grid stage's database.
 
+Own checks on this run
+----------------------
+
+``make flat-timing`` on this sign-off run's netlists and SPEF::
+
+    mode   corner check    worst_ns     tns_ns  verdict
+    func   SS     setup     -0.0227    -0.0227  FAIL
+    shift  SS     setup      0.4273     0.0000  PASS
+    func   FF     hold      -0.0038    -0.0202  FAIL
+    shift  FF     hold      -0.0006    -0.0006  FAIL
+
+Every failing path starts or ends at a tile port, whose budget counts here
+from a bank register's clock arrival. Across a bank boundary every path
+passes now, the worst hold being +5.5 ps (``u_bank5/ret_data[15]`` into
+``u_column1``), where run 2 read -4.3 ps; the repair's 10 ps hold margin
+covered them. Run 2 read func setup -38.6 ps and func hold -5.6 ps.
+
+``make targets``: 13 of 14 lines pass or report (tile skew 104.9 ps and
+insertion 679.7 ps at SS, SLVT 9.2% of 39,192 cells), and the IR sum fails on
+sign-off's own figure as before (VDD 6.139%, VSS 7.558%).
+
+``make scan-sim`` passes the bank's four chains on its final netlist (55 s);
+the tile's run on this netlist is recorded below if it ended before landing.
+
 Not done, and next
 ------------------
 
@@ -157,4 +181,3 @@ Not done, and next
 - Slew on the row-0 banks' return nets needs repeaters in the channels or a
   stronger port buffer in the bank.
 - VSS at the south-west corner still reads 2.76% with the denser mesh.
-- ``make flat-timing`` and ``make targets`` on this run: see below.

@@ -39,7 +39,7 @@ electrical stay open with their figures. The run ends SIGNOFF OPEN.
 | core clock, bank | 1.0 GHz, SS | setup +2.5 ps, hold +5.3 ps (FF), extracted | `runs/bank_route.rst` |
 | core clock, tile | 1.0 GHz, SS | met in both modes on sign-off's extraction (slack check 36 of 36); the flow's own report reads setup +15.7 ps at SS and hold +4.1 ps at FF | `runs/tile_eco.rst` |
 | fabric clock | 500 MHz | met at placement, crossings over 600 ps inside their 1 ns bound | `runs/tile_place.rst` |
-| flat timing across both levels | setup and hold met | fails: func setup -38.6 ps at SS (an output port, whose budget counts from a bank register here), hold -5.6 ps at FF (request queue) and -4.3 ps across a bank boundary (both modes); shift setup +424.6 ps | `runs/tile_repair.rst` |
+| flat timing across both levels | setup and hold met | fails only on paths from or to the tile's ports, whose budgets count from a bank register here: func setup -22.7 ps at SS, hold -3.8 ps (func) and -0.6 ps (shift) at FF; every path across a bank boundary passes (hold +5.5 ps); shift setup +427.3 ps | `runs/tile_eco.rst` |
 | ten-pass March C- | at most 2,700 cycles | 2,567 | bench `+test=march` |
 | link throughput | at least 995 accesses per 1,000 cycles | 1,000 | bench `+test=stream` |
 | read latency | at most 9 cycles | 8, checked on every read | bench, all runs; `make targets` |
@@ -126,11 +126,10 @@ Open (each stands in `signoff/pending` with its figure):
   and fails.
 - The tile's clock tree: skew 104.9 ps and insertion 679.7 ps at SS
   (`make targets`), with the top's registers spread widely.
-- Flat timing across both levels fails: at SS the output port `ret_data[250]`
-  misses by 38.6 ps when its budget counts from a bank register's clock
-  arrival, and at FF hold misses by 4.3 ps across a bank boundary
-  (`u_bank4/ret_data[2]` into `u_column0`) in both modes, which the tile's
-  own sign-off, reading the bank's Liberty view, does not show.
+- Flat timing across both levels fails on the tile's port paths only, whose
+  budgets count from a bank register's clock arrival there: func setup
+  -22.7 ps at SS, hold -3.8 ps (func) and -0.6 ps (shift) at FF. Every path
+  across a bank boundary passes since the repair's 10 ps hold margin.
 - Revision B is built through global route only (overflow 3,624, setup
   -7.2 ps on placement estimates), and the pin comparison has not run on
   final views.
@@ -208,8 +207,8 @@ its cell names hold `/`; `read_spef` escapes those against the session's own
 divider, which therefore stays `/` (set to `|`, as before, it left 63,876
 drivers without parasitics). On the routed tile and the sign-off run's
 SPEF every loaded driver is annotated, and the check fails on real misses:
-func setup -38.6 ps at SS on an output port, hold -5.6 ps at FF and -4.3 ps
-across a bank boundary (`runs/tile_repair.rst`). Each of the four sessions
+on the repaired tile func setup -22.7 ps at SS and hold -3.8 ps at FF, both
+on port paths (`runs/tile_eco.rst`). Each of the four sessions
 took about ten minutes with four side by side.
 
 `make targets` reads the databases and both levels' sign-off reports and holds
