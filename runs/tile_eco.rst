@@ -167,8 +167,9 @@ covered them. Run 2 read func setup -38.6 ps and func hold -5.6 ps.
 insertion 679.7 ps at SS, SLVT 9.2% of 39,192 cells), and the IR sum fails on
 sign-off's own figure as before (VDD 6.139%, VSS 7.558%).
 
-``make scan-sim`` passes the bank's four chains on its final netlist (55 s);
-the tile's run on this netlist is recorded below if it ended before landing.
+``make scan-sim`` on the final netlists passes: the bank's 4 chains (55 s)
+and the tile's 16 with the eight bank netlists inside (1,345 s), so the
+repair's buffers left every chain intact.
 
 Not done, and next
 ------------------

@@ -27,8 +27,9 @@ the sources of commit `6a80b6f` with the same figures as before). The tile is
 placed and routed by the flow of commit `adf8d58` (run 2,
 `runs/tile_signoff.rst`), then repaired after routing and routed again with
 four detailed-route iterations (`make -f flow/Makefile tile-eco`, 57 router
-markers left), and fill and views are built from that database. The tile's
-figures come from one full `signoff run signoff/tile.toml --record` on it,
+markers left), and fill and views are built from that database by the flow
+of commit `e71854b`. The tile's figures come from one full
+`signoff run signoff/tile.toml --record` on it,
 every check in both modes (`runs/tile_eco.rst`): timing (setup, hold, SDC,
 corners, clocks, crossings) and every function, logic, grid, macro,
 placement and power check pass, and routing, DRC, LVS, IR drop and
