@@ -24,3 +24,7 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+[[goal]]                               # frozen partition outline: 120 x 100 um at 54% utilization
+figure = "die_area_um2"
+max = 12000

@@ -85,3 +85,7 @@ max = 2700
 [[goal]]                               # one 32-byte access per cycle, sustained
 figure = "bench_link_accesses_per_kcycle"
 min = 995
+
+[[goal]]                               # frozen outline: 516 x 428.62 um bounding box of the L
+figure = "die_area_um2"
+max = 221168
