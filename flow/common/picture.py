@@ -93,7 +93,7 @@ for row in range(rows):
 shades = [(region.merged() & die) - macros for region in shades]
 
 # SUPPLY STRAPS
-# Only the top supply layer is drawn, each strap as a line on its centre.
+# The top two supply layers are drawn, each strap as a line on its centre.
 supply_layers = {}
 supply_nets = set()
 for name, index in layers.items():
@@ -104,8 +104,8 @@ for name, index in layers.items():
             supply_nets.add(shape.property(config.net_property_name))
 
 straps = db.Edges()
-if supply_layers:
-    for strap in db.Region(top.shapes(supply_layers[max(supply_layers)])).each():
+for number in sorted(supply_layers)[-2:]:
+    for strap in db.Region(top.shapes(supply_layers[number])).each():
         box = strap.bbox()
         centre = box.center()
         if box.width() > box.height():

@@ -7,8 +7,8 @@ set tile_height 428.62
 set notch_x 100
 set return_y 310.12                     ;# first return pin, 2 um above revision A's notch corner
 
-switch -- $::env(TILE_REVISION) {
-  A {set notch_y 308.12}
-  B {set notch_y 287.33}
-  default {utl::error FLW 50 "unknown tile revision $::env(TILE_REVISION), expected A or B"}
+set notch_y_by_revision {A 308.12 B 287.33}
+if {![dict exists $notch_y_by_revision $::env(TILE_REVISION)]} {
+  utl::error FLW 50 "unknown tile revision $::env(TILE_REVISION), expected A or B"
 }
+set notch_y [dict get $notch_y_by_revision $::env(TILE_REVISION)]
