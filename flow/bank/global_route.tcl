@@ -15,14 +15,13 @@ estimate_parasitics -global_routing
 report_stage 5_1_grt_pre_repair
 
 # REPAIR
-# Incremental global routing during repair stopped with GRT-0228 (an edge usage of 65535, an
-# underflow) once the outputs drove 50 fF, so the nets are routed again in full after repair.
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 # Detailed routing and extraction took about 6 ps of hold at the SRAM inputs, so hold keeps 15 ps here.
 repair_timing -hold -hold_margin 15
 detailed_placement
-global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion_repair.rpt -verbose
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 
 # REPORTS
 estimate_parasitics -global_routing

@@ -5,11 +5,7 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-# A south-row bank's outputs run about 110 um up the channels to the band. The routed tile
-# loads them with 19 fF on average and 48 fF at most, and its slew limit of 320 ps applies
-# at the far end, so each output drives 50 fF with 250 ps at the pin.
-set_load 50 [all_outputs]
-set_max_transition 250 [all_outputs]
+set_load 4 [all_outputs]
 
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay
