@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import re
 import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
@@ -14,12 +15,16 @@ MODES = ["func", "shift"]
 CHECKS = {"SS": "setup", "FF": "hold"}
 
 
-def liberty(corner):
+def liberty(corner, tile):
+    # Sign-off times the clock gates without the condition on their enabled fall arc. With the
+    # PDK's own SEQ views clk stops at every clock gate in shift mode, and 5,908 of the top's 8,211
+    # registers went unclocked, so the SEQ views are read from the tile's sign-off run.
+    sequential = os.path.join(tile, "liberty", LIBRARY_DIR.lstrip("/"))
     files = []
     for vt in ["RVT", "LVT", "SLVT"]:
         for family, release in RELEASES.items():
             files.append("%s/asap7sc7p5t_%s_%s_%s_nldm_%s.lib.gz" % (LIBRARY_DIR, family, vt, corner, release))
-        files.append("%s/asap7sc7p5t_SEQ_%s_%s_nldm_220123.lib" % (LIBRARY_DIR, vt, corner))
+        files.append(os.path.abspath("%s/asap7sc7p5t_SEQ_%s_%s_nldm_220123.lib" % (sequential, vt, corner)))
     # The SRAMs ship a typical view only, which every corner reads.
     files += ["%s/fakeram_256x64.lib" % LIBRARY_DIR, "%s/fakeram7_256x32.lib" % LIBRARY_DIR]
     return files
@@ -35,7 +40,7 @@ def session(arguments, mode, corner, files):
         "FLAT_OUT": folder,
         "FLAT_ROOT": ROOT,
         "FLAT_SDC": os.path.join(ROOT, "flow/constraints/tile/%s.sdc" % mode),
-        "FLAT_LIBERTY": " ".join(liberty(corner)),
+        "FLAT_LIBERTY": " ".join(files["liberty_" + corner]),
         "FLAT_TILE_NETLIST": files["tile_netlist"],
         "FLAT_BANK_NETLIST": files["bank_netlist"],
         "FLAT_TILE_SPEF": files.get("tile_spef_" + corner, ""),
@@ -66,9 +71,11 @@ def session(arguments, mode, corner, files):
             elif fields[0] == "crossing":
                 result["crossing"].append((float(fields[2]), fields[3], fields[4]))
             elif fields[0] == "ports":
-                result["ports"] = float(fields[1])
+                result["ports"] = (float(fields[1]), fields[2], fields[3])
             elif fields[0] == "reference":
-                result.setdefault("references", []).append(fields[1])
+                result.setdefault("references", []).append(fields[1].split(" at ", 1))
+            elif fields[0] == "mean":
+                result.setdefault("means", {})[fields[1]] = float(fields[2])
             elif fields[0] == "cells":
                 result["cells"] = int(fields[1])
             elif fields[0] == "done":
@@ -78,6 +85,19 @@ def session(arguments, mode, corner, files):
     if not result["errors"] and (not result.get("done") or "worst" not in result):
         result["errors"].append("sta stopped before its slack report (%s)" % log)
     return result
+
+
+def signoff_references(tile, mode, corner):
+    path = os.path.join(tile, "timing", mode, corner, "effective.sdc")
+    found = {}
+    if os.path.isfile(path):
+        pattern = re.compile(r"-clock \[get_clocks \{([^}]+)\}\].* -reference_pin \[get_pins \{([^}]+)\}\]")
+        with open(path) as stream:
+            for line in stream:
+                match = pattern.search(line)
+                if match:
+                    found.setdefault(match.group(1), match.group(2))
+    return path, found
 
 
 def main():
@@ -110,7 +130,7 @@ def main():
             files["tile_spef_" + corner] = arguments.tile_spef or os.path.join(arguments.tile, spef)
             files["bank_spef_" + corner] = arguments.bank_spef or os.path.join(arguments.bank, spef)
     for corner in CHECKS:
-        files["liberty_" + corner] = liberty(corner)
+        files["liberty_" + corner] = liberty(corner, arguments.tile)
     missing = []
     for name, paths in files.items():
         for path in paths if isinstance(paths, list) else [paths]:
@@ -154,10 +174,19 @@ def main():
         print()
         print("worst %s paths across a bank boundary, %s at %s (%d cells):" % (
             result["check"], result["mode"], result["corner"], result["cells"]))
-        for reference in result.get("references", []):
-            print("  port budgets count from %s" % reference)
+        path, theirs = signoff_references(arguments.tile, result["mode"], result["corner"])
+        for clock, pin in result.get("references", []):
+            if clock not in theirs:
+                note = "none found in %s" % os.path.relpath(path, ROOT)
+            elif theirs[clock] == pin:
+                note = "the same register"
+            else:
+                note = theirs[clock]
+            mean = result.get("means", {}).get(clock)
+            print("  %s port budgets count from %s%s; sign-off: %s" % (
+                clock, pin, "" if mean is None else " (mean %.4f ns)" % mean, note))
         if "ports" in result:
-            print("  worst path from or to a tile port: %.4f ns" % result["ports"])
+            print("  worst path from or to a tile port: %.4f ns, %s -> %s" % result["ports"])
         for slack, start, end in result["crossing"]:
             print("  %9.4f  %s -> %s" % (slack, start, end))
         if not result["crossing"]:

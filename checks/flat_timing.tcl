@@ -69,13 +69,40 @@ proc read_parasitics {} {
 read_parasitics
 
 # CONSTRAINTS
-# at_mean_arrival in the SDC measures the tree only once it is built, and with the tree
-# propagated the reference register is chosen from both levels' registers.
+# Port budgets count from the mean clock arrival at the top's own registers, as in the tile's
+# sign-off, which sees each bank as a Liberty macro. The bank clock pins are cut while the SDC
+# takes that mean, so that no bank register is counted. The mean is measured in this session
+# rather than read from sign-off's SDC, so that it comes from the same parasitics as the paths.
 set ::clock_tree_built [expr {!$placed}]
+set bank_clocks [get_pins -of_objects $banks -filter "name == clk"]
+if {[llength $bank_clocks] != 8} { fail "[llength $bank_clocks] bank clock pins found, expected 8" }
+set_disable_timing $bank_clocks
 cd $::env(FLAT_ROOT)
 source $::env(FLAT_SDC)
 cd $out
-foreach key [lsort [array names ::clock_arrival::chosen]] { result reference [string map {, " at "} $key] }
+
+set bank_names [lmap bank $banks { get_full_name $bank }]
+set referenced {}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  regexp {^([^,]*),(.*)$} $key -> clock pin
+  result reference "$clock at $pin"
+  lappend referenced $clock
+  if {[lindex [split $pin /] 0] in $bank_names} { fail "the $clock reference $pin lies in a bank" }
+}
+if {!$placed} {
+  set_cmd_units -time ns
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {$name ni $referenced} { fail "no register of the top is clocked by $name, so its port budgets have no reference" }
+    result mean $name [format %.4f [mean_clock_arrival $name]]
+  }
+}
+unset_disable_timing $bank_clocks
+
+# Timing is brought up to date with the bank clocks joined before the SPEF is read again. Read
+# again without it, the banks' SPEF left some bank nets with twice their wire capacitance
+# (u_bank3/_14762_ at 8.09 fF, 4.05 fF in the file).
+sta::worst_slack_cmd max
 
 # The tile's SDC has no SRAM of its own, so the bank's 10% on SRAM arcs is set here.
 set srams [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
@@ -131,6 +158,16 @@ if {!$placed} {
   }
 }
 
+# UNCLOCKED REGISTERS
+sta::redirect_string_begin
+check_setup -verbose -no_clock
+set unclocked [string trim [sta::redirect_string_end]]
+if {$unclocked ne ""} {
+  set lines [split $unclocked \n]
+  if {![regexp {There (?:is|are) (\d+) unclocked} [lindex $lines 0] -> count]} { fail "cannot read check_setup: [lindex $lines 0]" }
+  fail "$count register clock pins have no clock: [lmap line [lrange $lines 1 5] { string trim $line }]"
+}
+
 # SLACK
 set_cmd_units -time ns
 set worst [sta::worst_slack_cmd $side]
@@ -140,17 +177,24 @@ result slack $word [format %.4f [sta::time_sta_ui $worst]] [format %.4f [sta::ti
 report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} \
   -digits 4 > $word.rpt
 report_tns -digits 4 >> $word.rpt
+file delete ${word}_ports.rpt
 
-# Port paths count from a reference register chosen among both levels' registers, where the
-# tile's own sign-off run counts from the top's registers alone, so they are shown apart.
-set port_worst {}
+# PORT PATHS
+# A path end from find_timing_paths is freed by the next path search, so each is read at once.
+set port_ends {}
 foreach {direction ports} [list -from [all_inputs] -to [all_outputs]] {
   foreach path_end [find_timing_paths -path_delay $side $direction $ports -group_path_count 1 -sort_by_slack] {
-    lappend port_worst [sta::time_sta_ui [$path_end slack]]
+    lappend port_ends [list [sta::time_sta_ui [$path_end slack]] [get_full_name [get_property $path_end startpoint]] \
+      [get_full_name [get_property $path_end endpoint]]]
   }
 }
-if {[llength $port_worst]} {
-  result ports [format %.4f [tcl::mathfunc::min {*}$port_worst]]
+if {[llength $port_ends]} {
+  lassign [lindex [lsort -real -index 0 $port_ends] 0] slack start end
+  result ports [format %.4f $slack] $start $end
+}
+foreach {direction ports} [list -from [all_inputs] -to [all_outputs]] {
+  report_checks -path_delay $side $direction $ports -group_path_count 5 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 4 >> ${word}_ports.rpt
 }
 
 # BANK BOUNDARY
