@@ -66,6 +66,16 @@ PIN_COMPARE_OPTIONS ?=
 pin-compare:
 	$(PYTHON_EXE) checks/pin_compare.py $(PIN_COMPARE_OPTIONS)
 
+# HAND-OFF
+# GDS, abstract, Liberty, netlist, SPEF, SDC and pin file of each level under build/handoff, from
+# its final database. A revision without a final database fails.
+.PHONY: handoff bank-handoff tile-handoff tile-b-handoff
+
+handoff: bank-handoff tile-handoff tile-b-handoff
+
+bank-handoff tile-handoff tile-b-handoff:
+	$(FLOW) $@
+
 # SIGN-OFF
 # Every level from its sources to GDS and views, each level's full run, then the own checks.
 # Run with make -k, so that one failing step leaves the rest to run.

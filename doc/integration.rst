@@ -4,10 +4,18 @@ Sugarberry-MBIST integration notes
 The tile ``sb_tile`` is placed 512 times in the L3, each beside the tag
 pipeline that issues its requests. The tag pipeline fills the notch of the
 tile's L outline and meets the request and return links on the notch's two
-inner edges. A system controller reaches the
-test engine over AHB-Lite on the tile's west edge. The ports and registers are
+inner edges, where ``clk`` also enters. A system controller reaches the test
+engine over AHB-Lite on the tile's west edge. The ports and registers are
 specified in the interface document (Sugarberry-MBIST interface), and these
 notes give only what the chip needs beyond it.
+
+Figures of the built tile come from revision A's final database, the one that
+is handed over. It was repaired after routing, routed again and judged by one
+full sign-off run (run record "Tile: post-route repair with four
+detailed-route iterations, and sign-off on it", section Sign-off). That run
+ends open on routing, DRC, LVS, IR drop and slew, so the tile is not signed
+off. The bank is signed off. Revision B is built through global route only and
+has no figures of its own yet.
 
 Tag pipeline link
 -----------------
@@ -150,13 +158,58 @@ passes contain a zero or repeated fold.
 Clocks and resets
 -----------------
 
-- ``clk`` (1.0 GHz) and ``hclk`` (500 MHz) are asynchronous, and no phase
-  relation between them is needed.
+Clock entry and insertion delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters at a single pin on the notch's west edge, the first pin of the
+return group (centre at x 99.9, y 310.14 um, M4). ``hclk`` enters on the
+tile's west edge (centre at x 0.1, y 296.464 um, M6). Both trees are built
+inside the tile, and the chip brings each clock to its pin only. The two
+clocks are asynchronous, and no phase relation between them is needed.
+
+The table gives the mean clock arrival at the top's own registers, measured
+from the clock pin on extracted parasitics by the sign-off run named above.
+Clock pins of the banks' registers are not counted there. Each bank adds a
+tree of its own behind its ``clk`` pin, with a mean insertion of 263 ps at SS
+(run record "Bank, placement to GDS", section Sign-off on the second pass).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - ``clk`` insertion delay
+     - 679.7 ps
+     - 494.7 ps
+     - 391.0 ps
+   * - ``hclk`` insertion delay
+     - 77.7 ps
+     - 54.6 ps
+     - 42.2 ps
+
+The same run gives a ``clk`` skew of 104.9 ps over the top's registers, a
+port skew of 37.1 ps and a worst clock-pin slew of 24.7 ps at TT.
+
+The port budgets count from the mean clock arrival at the tile's port
+registers (Sugarberry-MBIST specification, Timing budgets). The chip's tree
+must therefore deliver ``clk`` to the tile's pin about 680 ps (SS) ahead of
+the tag pipeline's link registers, so that both sides of the link are clocked
+together. The Liberty views carry the insertion delay in their arcs, with the
+tile's clocks propagated. For example, the SS view gives 895 ps from ``clk``
+to ``ret_valid`` at the smallest load. A chip that times the tile by its views
+therefore adds nothing for the tile's tree, and a chip whose tree is built to
+latency targets takes the figures above.
+
+Resets
+~~~~~~
+
 - ``rst_n`` is asserted asynchronously and can be released at any time,
-  because the tile has its own reset synchroniser. ``clk`` must run while it is
-  low, since the flops behind the synchroniser reset synchronously. The
-  testbench holds it low for eight ``clk`` cycles or more, and shorter pulses are
-  untested. The same reset must clear the tag pipeline's link state.
+  because the tile has its own reset synchroniser. It must stay low for at
+  least eight ``clk`` cycles with ``clk`` running, since the flops behind the
+  synchroniser reset synchronously. Shorter pulses are untested. The same
+  reset must clear the tag pipeline's link state.
 - The tag pipeline's credit counter must be out of reset in time to count a
   ``req_credit`` pulse sampled at edge R+6, where R is the first ``clk`` edge at
   which ``rst_n`` is high at the tile's pin, whatever the phase of the release.
@@ -170,12 +223,93 @@ Clocks and resets
   synchroniser on it, because one would lose a transfer in the first cycle
   after release.
 
-Either reset can be applied alone, and the interface document, Resets, lists
-what each one keeps. A core reset abandons a running test but keeps the SRAM
+Either reset can be applied alone, and the interface document (Resets) lists
+what each one keeps. No port takes a transfer while the logic behind it is in
+reset. While ``rst_n`` is low the tile returns no credit and drops
+``req_valid``. A core reset abandons a running test but keeps the SRAM
 contents, the code stores, ``SIG_EXP`` and the AHB slave. While the ``clk``
 domain is in reset, ``ID`` still answers OKAY and the other registers answer
 ERROR, which lets the controller see that the core is in reset. A fabric reset
 leaves the ``clk`` domain untouched.
+
+Port timing
+-----------
+
+Every output is driven from a register and every input but ``rst_n``,
+``scan_en`` and ``test_mode`` is captured by one, so each budget below is the
+part of the cycle left to the wire and logic outside the tile. The budgets count
+from the mean clock arrival at the port registers, with a BUFx4 driving each
+input, 4 fF on each output, 5% OCV on cells and nets, and the uncertainties
+of the specification (Sugarberry-MBIST specification, Clocks and resets). In
+``shift`` every port gets 40% of the 10 ns tester period instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - clock
+     - budget outside the tile (``func``)
+     - register or logic behind the pins
+   * - ``req_valid``, ``req_bank``, ``req_row``, ``req_op``, ``req_data``,
+       ``req_be``
+     - in
+     - ``clk``
+     - 400 ps
+     - request register in ``u_req_in`` (edge 0)
+   * - ``req_credit``
+     - out
+     - ``clk``
+     - 550 ps
+     - credit register in ``u_req_in``
+   * - ``ret_valid``, ``ret_data``, ``ret_ecc``
+     - out
+     - ``clk``
+     - 550 ps
+     - return register ``u_return`` (edge 8)
+   * - ``ahb_hresetn``, ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``,
+       ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
+     - in
+     - ``hclk``
+     - 900 ps
+     - AHB-Lite slave ``u_bist.u_ahb``
+   * - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``
+     - out
+     - ``hclk``
+     - 900 ps
+     - AHB-Lite slave ``u_bist.u_ahb``
+   * - ``diag_window``, ``diag_done``, ``diag_fail``
+     - out
+     - ``clk``
+     - 500 ps
+     - collector ``u_bist.u_collector``
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - in, out
+     - ``clk``
+     - 40% of the period (400 ps)
+     - first and last flop of each chain
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - in, out
+     - ``hclk``
+     - 40% of the period (800 ps)
+     - first and last flop of the chain
+   * - ``scan_en``, ``test_mode``
+     - in
+     - ``clk``
+     - 400 ps, held at 0 by case analysis
+     - scan flops and clock gates, reset bypass
+   * - ``rst_n``
+     - in
+     - none
+     - at most 1 ns from the pin, no hold check
+     - reset synchroniser in ``u_reset``
+
+The handed-over SDC of each mode states these budgets, and the tile meets them
+in the sign-off run named above (setup +15.7 ps at SS, hold +4.1 ps at FF, both
+modes). A flat timing run of the tile and bank netlists counts the same
+budgets from a bank register's clock arrival and fails only on port paths (func
+setup -22.7 ps at SS, hold -3.8 ps at FF), as that run record gives in its
+section Own checks on this run.
 
 Scan
 ----
@@ -193,76 +327,169 @@ chain    clock     contents
 =======  ========  ========================================================
 
 Synchroniser flops are on no chain. The chains are stitched by the physical
-flow, and until then ``scan_out`` is driven low. Chain lengths come with the
-hand-off netlist.
+flow, and until then ``scan_out`` is driven low. The hand-off netlist holds the
+stitched chains, and the physical flow reports their lengths.
 
 Physical integration
 --------------------
 
-The bounding box is 516 x 388.5 um, with the notch cut from its north-east
-corner (x 100 to 516, y 268 to 388.5). The notch belongs to the tag pipeline.
-No cell, wire, via or grid shape of the tile enters it on any layer, and the
-LEF abstract shows the L. Inside the L the tile routes signals on M1 to M7.
-The banks use M1 to M6 and leave only M7 to the top above them. M8 and M9 carry the
-tile's power mesh and power pins.
+Outline and pins
+~~~~~~~~~~~~~~~~
 
-Pins are placed in three groups, each in bit order and alternating between its
-two layers. The request group runs ``req_credit``, ``req_valid``, ``req_op``,
-``req_bank``, ``req_row``, ``req_be``, ``req_data`` away from the notch corner,
-and the return group runs ``clk``, ``ret_valid``, ``ret_ecc``, ``ret_data``. The
-west group runs ``rst_n``, the scan pins, the diagnostic pins, ``hclk`` and the
-AHB-Lite pins. The positions are those of the floorplan script, and the pin
-files handed over are binding.
+The bounding box is 516 x 428.62 um, with the notch cut from its north-east
+corner (x 100 to 516, y 308.12 to 428.62 in revision A). The notch belongs to
+the tag pipeline. No cell, wire, via or grid shape of the tile enters it on any
+layer, and the LEF abstract shows the L. Inside the L the tile routes signals
+on M2 to M7. The banks use M1 to M6 and leave only M7 to the top above them.
+M8 and M9 carry the tile's supply mesh and its supply pins.
 
-=======  ==========================  ======  ==========  ==============
-group    edge                        layers  pitch (um)  extent (um)
-=======  ==========================  ======  ==========  ==============
-request  notch's south edge (y 268)  M5, M7  0.192       x 102 to 160.0
-return   notch's west edge (x 100)   M4, M6  0.192       y 270 to 320.9
-west     tile's west edge (x 0)      M4, M6  0.384       y 270 to 329.9
-=======  ==========================  ======  ==========  ==============
+Pins are placed in three groups, each alternating between two layers. The
+request group runs ``req_credit``, ``req_valid``, ``req_op``, ``req_bank``,
+``req_row``, ``req_be``, ``req_data`` east from the notch corner. The return
+group runs ``clk``, ``ret_valid``, ``ret_ecc``, ``ret_data`` north from the
+corner. The west group runs ``rst_n``, the scan pins, the diagnostic pins,
+``hclk`` and the AHB-Lite pins north. Each bus runs least significant bit
+first, and each pin sits on the track of its layer nearest to its place on the
+group's step, so the spacing alternates around that step. The table is read
+from revision A's pin file. The pin file of each hand-off is binding.
 
-The chip grid feeds each rail through 16 um square via farms on a 50 um pitch.
-VDD farms are centred at (25 + 50i, 25 + 50j) um and VSS farms at
-(50 + 50i, 50 + 50j) um, and a farm is used only where it lies wholly in the L.
-Two M8 and two M9 straps of the farm's rail cross under each farm. Static IR
-drop is held to 3% per rail from the farms to the cells with all banks in
-array test, split 0.75% in the bank and 2.25% at the top because the two drops
-add. The drop in the chip grid above the farms is outside this budget. The
-SRAMs alone are estimated at 144 mW in array test, and the logic's share will
-be known from the power analysis of the routed tile.
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - edge
+     - pins
+     - layers (pin width)
+     - step
+     - extent of the pin centres
+   * - request
+     - notch's south edge (y 308.12 um)
+     - 303
+     - M5 (0.024 um), M7 (0.032 um)
+     - 0.192 um
+     - x 102.012 to 159.996 um
+   * - return
+     - notch's west edge (x 100 um)
+     - 266
+     - M4 (0.024 um), M6 (0.032 um)
+     - 0.192 um
+     - y 310.140 to 360.976 um
+   * - west
+     - tile's west edge (x 0 um)
+     - 157
+     - M4 (0.024 um), M6 (0.032 um)
+     - 0.384 um
+     - y 270.012 to 329.916 um
+
+Note that the request pins at x 117.2 to 117.8 um and 142.2 to 142.7 um meet
+the ends of two M7 supply straps and carry the open DRC markers of the sign-off
+run. The request group must leave those strap columns free, so its positions
+can still change in the next floorplan.
+
+Supply
+~~~~~~
+
+The chip grid feeds each rail through 16 um square via farms on a 50 um pitch,
+VSS offset from VDD by half a pitch in both directions. A farm is used only
+where it lies wholly in the L, and two M8 and two M9 straps of its rail cross
+under it. Sign-off models each farm as eight feed points on its two M9 straps,
+2 and 6 um either side of the farm's centre. The flow's grid stage writes the
+points of each revision, which are copied into the farm table of that
+revision's sign-off configuration (``make tile-farms``). The LEF abstract
+shows the M9 straps as supply pins. The chip must put its farms over those
+points.
+
+Static IR drop is held to 3% per rail from the farms to the cells with all
+banks in array test, split 0.75% in the bank and 2.25% at the top because the
+two drops add. The drop in the chip grid above the farms is outside this
+budget. The tile grid below the farms will change with the next floorplan, so
+every grid figure here is that of the final database handed over.
+
+- In that database VDD farms are centred at (25 + 50i, 25 + 50j) um and VSS
+  farms at (50 + 50i, 50 + 50j) um, 64 VDD and 62 VSS farms in all, with the
+  two straps of each farm 4 um either side of its centre. Revision B's
+  outline keeps 64 VDD and 53 VSS of them.
+- The bank's own drop is 0.37% on each rail, against its 0.75% (run record
+  "Bank, placement to GDS").
+- The top's drop is open. Sign-off loads each bank at one node and reads VDD
+  5.77% and VSS 7.18%. With each bank's current drawn evenly at the vias on
+  its M6 supply pins, the project's own check reads VDD 4.01% and VSS 15.35%
+  (run record "Tile: static IR drop with the banks' current at their M6 pins",
+  section Result). A denser M8 and M9 mesh, not in the handed-over database,
+  reads VDD 1.44% and VSS 2.76% by the same check (same record, section A
+  denser M8 and M9 mesh).
+
+The tile draws 283.3 mW on the march run in that sign-off run, 275.6 mW of it
+in the eight banks. The SRAMs are taken at 4 mW for each 256x64 macro and 2 mW
+for each 256x32, 144 mW for the tile.
 
 Revision B
 ~~~~~~~~~~
 
-Revision B gives the tag pipeline a strip of 18.09 um (67 rows) along the
-notch's south edge, x 100 to 516 and y 249.91 to 268, which is 5% of the L.
-The bounding box stays 516 x 388.5 um and the notch becomes 416 x 138.59 um.
-The request pins move straight south by 18.09 um to y 249.91 and keep their
-order, layers and spacing. Every other pin keeps its exact position and layer.
-The banks, the bank layout, the netlist and the west arm are the same in both
-revisions, and only the band's logic is placed and routed again.
+Revision B gives the tag pipeline a strip along the notch's south edge, 77
+rows (20.79 um) deep, x 100 to 516 and y 287.33 to 308.12. The strip is
+8,648.6 um2, 5.06% of revision A's L (Sugarberry-MBIST specification, RTL
+freeze and outline). The bounding box stays 516 x 428.62 um and the notch
+becomes 416 x 141.29 um (y 287.33 to 428.62). The request pins move straight
+south by exactly 20.79 um to the new edge and keep their order, layers and
+spacing. Every other pin, ``clk`` included, keeps its exact position and
+layer. The banks, the bank layout, the netlist and the west arm are the same
+in both revisions, and only the top's logic is placed and routed again. The
+pin comparison (``make pin-compare``) holds both revisions' abstracts and GDS
+to these rules, and it has run on floorplan-stage abstracts only.
 
 Hand-off views
 --------------
 
-We hand over one set of views for each revision, with a pin comparison that
-shows all pins but the request pins identical between the two.
+``make handoff`` writes the views of the bank and of each tile revision from
+its final database into ``build/handoff/bank``, ``build/handoff/tile_a`` and
+``build/handoff/tile_b``. Each level has its own target (``make bank-handoff``,
+``make tile-handoff``, ``make tile-b-handoff``). The hand-off takes each final
+database as it stands and never runs a stage before it. A level without one
+fails with ``handoff: no final database``, which is the case for revision B
+until it is routed, and a view older than its database is refused. The bank's
+files are named ``sb_bank`` in the same way.
 
-=================  ==========================================================
-view               contents
-=================  ==========================================================
-GDS                full layout of the tile
-LEF abstract       L outline, signal pins, power pins on M9, obstructions
-Liberty            timing model at the slow, typical and fast corners
-netlist            Verilog with the scan chains stitched
-SPEF               parasitics of the routed tile
-SDC                the tile's constraints in ``func`` and ``shift`` modes
-pin files          position, layer and size of every pin
-=================  ==========================================================
+.. list-table::
+   :header-rows: 1
 
-These views are produced by the physical flow in a later stage and are not yet
-built. Nothing has been routed yet, and the positions in these notes come from
-the scripts, not from a finished layout. The SRAMs have only a typical timing
-view, so the slow and fast Liberty figures that depend on them will be
-estimates.
+   * - file
+     - contents
+   * - ``sb_tile.gds``
+     - full layout of the tile with the banks, the SRAMs as empty cells
+       because the kit has no SRAM layout
+   * - ``sb_tile.lef``
+     - abstract with the L outline, the signal pins, the supply pins (the M9
+       straps with the grid's shapes on M8, M2 and M1) and obstructions over
+       the L on every layer
+   * - ``sb_tile_slow.lib``, ``sb_tile_typical.lib``, ``sb_tile_fast.lib``
+     - timing model at SS, TT and FF, each written in a session of its own
+       corner, without derates or port drivers
+   * - ``sb_tile.v``
+     - netlist with the chains stitched, without taps and fillers
+   * - ``sb_tile.spef``
+     - parasitics of the final database
+   * - ``sb_tile_func.sdc``, ``sb_tile_shift.sdc``
+     - constraints of each mode, with the files they source inlined
+   * - ``sb_tile_pins.tsv``
+     - one row for each signal pin: name, direction, layer, edge, the centre
+       of its shape (x and y in um) and its width along the edge in um
+
+- The kit has one set of extraction rules, and sign-off reads the same
+  parasitics at SS, TT and FF, so one SPEF serves all three corners.
+- Each SDC sources the sign-off command's ``sdc.tcl`` where it is installed.
+  Its ``at_mean_arrival`` counts every budget from the mean clock arrival at
+  the port registers. That file is not part of the hand-off.
+- The pin file names an edge of the notch as the notch's own edge, so
+  ``notch_west`` is the notch's west edge at x 100 um, with the tile to its
+  west. The tile's outer edges are ``west``, ``south``, ``east`` and
+  ``north``. Supply pins are in the LEF abstract only.
+
+Figures that rest on a model rather than on the layout are estimates:
+
+- every SS and FF figure of a path through an SRAM, whose only timing view is
+  typical and which carries a 10% derate each way
+- the power and IR-drop figures, which take fixed SRAM powers and place each
+  bank's current at one node or evenly over its supply pins
+- the top's timing across a bank boundary, which sign-off takes from the
+  bank's Liberty abstract (the flat run above is the check on it)

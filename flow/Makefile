@@ -132,5 +132,45 @@ bank-early: $(BANK_BUILD)/3_place.odb
 bank-clean:
 	rm -rf $(BANK_BUILD)
 
+# HAND-OFF
+# The hand-off takes each level's final database as it stands, the one that sign-off judged, and
+# never runs a stage before it. make is therefore called again with the database marked old (-o),
+# so a missing database must stop the target first, and a view written before its database is
+# refused rather than rebuilt. HANDOFF_KEEP marks further built files old, for example views to
+# be taken as they are.
+HANDOFF      := $(BUILD)/handoff
+HANDOFF_KEEP ?=
+
+# handoff_views: database, databases it reads, views
+define handoff_views
+	@test -f $(1) || { echo "handoff: no final database $(1)" >&2; exit 1; }
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/Makefile \
+		$(addprefix -o ,$(1) $(2) $(abspath $(HANDOFF_KEEP))) $(3)
+	@for view in $(3) $(basename $(1)).spef; do \
+		test $$view -nt $(1) || { echo "handoff: $$view is older than $(1)" >&2; exit 1; }; \
+	done
+endef
+
+# handoff_files: database, views, cell, constraints folder, hand-off folder
+# The kit has one set of extraction rules, which sign-off reads at SS, TT and FF alike, so the
+# final stage's one SPEF serves every corner.
+define handoff_files
+	rm -rf $(5) && mkdir -p $(5) $(HANDOFF)/logs
+	cp $(2) $(5)/
+	cp $(basename $(1)).spef $(5)/$(3).spef
+	for mode in func shift; do \
+		$(PYTHON_EXE) $(PROJECT_ROOT)/flow/handoff/sdc.py $(4)/$$mode.sdc $(5)/$(3)_$$mode.sdc || exit 1; \
+	done
+	PIN_DB=$(1) PIN_FILE=$(5)/$(3)_pins.tsv \
+		$(OPENROAD) -log $(HANDOFF)/logs/$(notdir $(5))_pins.log $(PROJECT_ROOT)/flow/handoff/pin_file.tcl
+	ls -l $(5)
+endef
+
+.PHONY: bank-handoff
+
+bank-handoff:
+	$(call handoff_views,$(BANK_BUILD)/6_final.odb,,$(BANK_VIEWS))
+	$(call handoff_files,$(BANK_BUILD)/6_final.odb,$(BANK_VIEWS),sb_bank,$(PROJECT_ROOT)/flow/constraints/bank,$(HANDOFF)/bank)
+
 -include $(PROJECT_ROOT)/flow/tile/tile.mk
 -include $(PROJECT_ROOT)/flow/common/picture.mk
