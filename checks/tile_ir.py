@@ -16,7 +16,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RAILS = ["VDD", "VSS"]
 SUPPLY_V = 0.7            # TT, the corner of both levels' power figures
 IR_DROP_PCT = 3.0         # each rail, bank and top together
-RESIDUAL_A = 1e-9         # largest current a solution may leave unbalanced at a node
+RESIDUAL_V = 1e-6         # largest voltage by which a solution may miss balance at a node
 AGREEMENT = 0.01          # standard cells alone, against PSM's own solution of the same grid
 NODE = re.compile(r"(Node|ITermNode|BPinNode)_(M\d)_(-?\d+)_(-?\d+)$")
 
@@ -173,11 +173,13 @@ def solve(out, rail, size, first, second, ohms, fixed, cells, banks, timeout):
     # alone at 0 and the cells with the banks at 1.
     with open(deck, "w") as stream:
         stream.write("* %s grid of sb_tile\n.options klu\nvcells cells 0 dc 1\nvbanks banks 0 dc 0\n" % rail)
-        stream.writelines("r%d n%d n%d %.6e\n" % row for row in zip(range(len(ohms)), first, second, ohms))
+        # Values keep every digit, because the balance check below uses the unrounded ones. On
+        # the dense M8 and M9 mesh, seven digits left 2.9e-7 A unbalanced at a VSS node.
+        stream.writelines("r%d n%d n%d %.15e\n" % row for row in zip(range(len(ohms)), first, second, ohms))
         stream.writelines("v%d n%d 0 dc 0\n" % (number, number) for number in np.flatnonzero(fixed))
-        stream.writelines("gc%d n%d 0 cells 0 %.6e\n" % (number, number, cells[number])
+        stream.writelines("gc%d n%d 0 cells 0 %.15e\n" % (number, number, cells[number])
                           for number in np.flatnonzero(cells))
-        stream.writelines("gb%d n%d 0 banks 0 %.6e\n" % (number, number, banks[number])
+        stream.writelines("gb%d n%d 0 banks 0 %.15e\n" % (number, number, banks[number])
                           for number in np.flatnonzero(banks))
         stream.write(".dc vbanks 0 1 1\n.end\n")
     try:
@@ -271,13 +273,22 @@ def analyse(rail, grid, out, bank_power, cell_power, timeout):
     drops = solve(out, rail, size, first, second, ohms, fixed, load, bank_load, timeout)
     if np.isnan(drops[:, used]).any():
         raise CheckError("%s: ngspice gives no voltage for %d grid nodes" % (rail, np.isnan(drops[0, used]).sum()))
+    # The solution must be consistent to RESIDUAL_V at every node: the current left unbalanced
+    # there, over the node's own conductance, is the voltage that would settle it. A bound on
+    # the current alone fails by rounding where a cell's pin hangs on 1 mohm to its rail.
     residual = 0.0
     for solution, part in zip(drops, (load, bank_load)):
         flow = (solution[first] - solution[second]) / ohms
         balance = np.bincount(second, flow, size) - np.bincount(first, flow, size) + part
-        residual = max(residual, np.abs(balance[used & ~fixed]).max())
-    if residual > RESIDUAL_A:
-        raise CheckError("%s: the solution leaves %.2e A unbalanced at a node" % (rail, residual))
+        conductance = np.bincount(first, 1.0 / ohms, size) + np.bincount(second, 1.0 / ohms, size)
+        correction = np.zeros(size)
+        check = used & ~fixed
+        correction[check] = np.abs(balance[check]) / conductance[check]
+        number = int(np.argmax(correction))
+        if correction[number] > RESIDUAL_V:
+            raise CheckError("%s: the solution leaves %.2e A unbalanced at %s, %.2e V at its conductance"
+                             % (rail, abs(balance[number]), nodes["name"][number], correction[number]))
+        residual = max(residual, correction.max())
 
     # RESULTS
     # PSM's standard-cell power comes from OpenSTA's default activity, so it is scaled to the
@@ -355,7 +366,7 @@ def main():
         print("  standard cells %.2f mW from PSM, scaled by %.3f; %.3f mA on the banks' own nodes left out" % (
             result["psm_power_mw"], result["scale"], result["left_out_ma"]))
         print("  landing vias: %s" % " ".join("%s %d" % item for item in sorted(result["landings"].items())))
-        print("  largest current left unbalanced at a node: %.1e A" % result["residual"])
+        print("  largest imbalance at a node, as voltage: %.1e V" % result["residual"])
         agreement = abs(result["cells_alone_mv"] / result["psm_mv"] - 1.0)
         print("  standard cells alone, unscaled: %.3f mV worst, PSM's own solution %.3f mV  %s" % (
             result["cells_alone_mv"], result["psm_mv"], "agrees" if agreement <= AGREEMENT else "FAIL"))

@@ -72,8 +72,14 @@ review of the plan, worked the same way.
      - serious
      - Chains 0 to 14 hold ``clk`` flops and thread the 32 bank chains. Chain
        15 holds the ``hclk`` flops alone.
-     - scan shift simulation through every chain, by clock domain (chains are
-       stitched in the physical flow, not yet run)
+     - ``make scan-sim`` passes on the final netlists, one clock domain at a
+       time: the bank's four ``clk`` chains of 884 flops
+       (``runs/bank_route.rst``), and the tile's 16 chains with the eight
+       bank netlists inside, chains 0 to 14 on ``clk`` (2,399 or 2,654 flops,
+       each threading two or three bank chains) and chain 15 on ``hclk``
+       alone (93 flops), in 1,345 s (``runs/tile_eco.rst``). Revision B is
+       built through global route only, so its chains have not been
+       simulated.
    * - R7
      - A 120 x 88 um bank reaches 54% only at about 20,000 cells. At 22,000
        cells with scan and repair it sits at 60 to 64%.
@@ -88,13 +94,21 @@ review of the plan, worked the same way.
        the corner, 120% of the usable tracks at a 34 um band.
      - serious
      - Column return registers drive zero when idle and are ORed in a chain
-       running west, so one 265-bit bus reaches the return register. The band
-       is 56 um and revision B's strip 18.09 um.
-     - global route of revision A overflowed at the notch corner: 1,838 nets
-       cross the band at x = 110 um, where the review counted 600, because the
-       generator's request bus and repair buffering come on top. The frozen
-       outline gives the band 75 um after revision B's strip. Revision B and
-       the frozen outline are not yet routed (``runs/tile_route.rst``)
+       running west, so one 265-bit bus reaches the return register. The
+       review's band of 56 um proved too shallow, so the frozen outline makes
+       it 96.12 um, and 75.33 um remain after revision B's 20.79 um strip.
+     - At the 56 um band, global route of revision A overflowed by 24,788,
+       and 1,838 nets crossed the band at x = 110 um where the review counted
+       600, because the generator's request bus and the buffering come on
+       top (``runs/tile_route.rst``). At 96.12 um the same cut uses about 55%
+       of the M4 and M6 tracks. The overflow left (2,815, then 1,837 with
+       placement blockages) lies in clusters at the notch corner and in the
+       west arm, not across the band (``runs/tile_frozen_grt.rst``,
+       ``runs/tile_signoff.rst``), and revision A is routed in detail with 52
+       router markers left (``runs/tile_eco.rst``). Revision B overflows by
+       3,624 at global route, with the band's western half above 90% of its
+       tracks where the request queue sits beside its pins. It has not been
+       routed in detail (``runs/tile_repair.rst``).
    * - R9
      - One source point per bump on a 50 um pitch gives 2.7% drop at the top
        alone.
@@ -102,8 +116,16 @@ review of the plan, worked the same way.
      - The chip grid is modelled as 16 um square via farms on a 50 um pitch
        with several source points each. The split is 0.75% in the bank and
        2.25% at the top.
-     - sign-off ``ir`` at both levels and the sum of the worst drops (not yet
-       run)
+     - Open. Sign-off ``ir`` gives the bank 0.37% on each rail
+       (``runs/bank_route.rst``). On the tile it loads each bank at one node
+       and reads VDD 5.77% and VSS 7.18%, a figure that stands for no place on
+       the grid. ``make tile-ir``, with each bank's current at the vias on its
+       M6 supply pins, reads VDD 4.01% and VSS 15.35% on the final database,
+       and VDD 1.44% and VSS 2.76% with the denser M8 and M9 mesh of the grid
+       stage (sums with the bank 1.81% and 3.13%), so VSS still misses both
+       the top's 2.25% and the 3% sum (``runs/tile_ir.rst``,
+       ``runs/tile_eco.rst``). Fill, views and sign-off have not been run on
+       the grid stage's database.
    * - R10
      - A partial write to bank 0, one to bank 1 and a read to bank 2 on
        consecutive cycles were taken to return the read after 10 cycles.

@@ -35,6 +35,79 @@ Each bank therefore has four 256x64 data SRAMs and one 256x32 check-bit SRAM.
    * - SRAMs per tile
      - 32 fakeram_256x64 and 8 fakeram7_256x32
 
+Cell count
+~~~~~~~~~~
+
+The requirements size the tile at about 194,000 cells, eight banks of about
+22,000 and 18,000 of the top's own. The unit estimates (Units, below) add up to
+20,000 a bank at a fail-log depth of 4 and 18,000 at the top. With
+``FAIL_LOG_DEPTH`` at 6, its largest accepted value, the tile synthesises to
+8 x 17,236 + 25,603 = 163,491 standard cells (163,531 with the 40 SRAMs, which
+the synthesis report counts as cells). That is the planned size from here on,
+30,509 under the estimate and well inside the locked ceilings of 44,000 a bank
+and 36,000 at the top. The design is neither padded nor cut to meet a count.
+
+- The bank is 4,764 cells under its 22,000 (``runs/bank_route.rst``). The
+  first synthesis at depth 4 gave 14,839, about 5,200 under the estimate of
+  20,000, and each log entry adds about 1,200 cells
+  (``runs/bank_place.rst``), so even the deepest log leaves the bank short.
+  The bank is synthesised flat and its report has no count by unit, so which
+  of its units came out smaller is not known. Of its 3,536 flops, 1,776 hold
+  the six log entries (a 288-bit mask and an 8-bit row each).
+- The top is 7,603 cells over its 18,000. Its synthesis keeps the hierarchy,
+  and the table compares each unit with its estimate, from the report of the
+  synthesis that the sign-off run of ``runs/tile_eco.rst`` reads. Each count
+  includes the unit's clock gates and synchronisers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - modules
+     - plan
+     - synthesised
+   * - request input and issue
+     - sb_req_in, sb_issue
+     - 5,000
+     - 6,692
+   * - distribution and return
+     - sb_column (four), sb_return_merge
+     - 4,500
+     - 7,736
+   * - sequencer
+     - sb_sequencer
+     - 3,500
+     - 6,989
+   * - generator and signature
+     - sb_pseudo_gen (with its sb_pattern_gen), sb_misr
+     - 2,500
+     - 1,795
+   * - collector and diagnostic window
+     - sb_collector
+     - 1,000
+     - 754
+   * - registers, AHB-Lite slave and crossing
+     - sb_regs, sb_ahb_slave
+     - 1,500
+     - 1,602
+   * - resets and top-level buffers
+     - sb_reset_ctrl, sb_bist, sb_tile
+     - small
+     - 35
+   * - top's own cells
+     -
+     - 18,000
+     - 25,603
+
+Three units take the excess, and in each it is storage held in flops:
+
+- the sequencer's 48 code-store words (32 microcode words of 32 bits and 16
+  nanocode words of 16 bits, 1,280 flops) and their read muxes
+- the request queue's eight 301-bit entries (2,408 flops) and the head mux
+  over them
+- the four column register groups, 661 flops each, for the request and return
+  data (256 bits each way), the test broadcast and the log readout
+
 Units
 -----
 
@@ -103,9 +176,10 @@ locked ceilings of 44,000 and 36,000. The fail-log depth ``FAIL_LOG_DEPTH`` (2
 to 6, planned 4) is the only sizing parameter. It is set from the first full
 synthesis to bring the bank nearest 22,000 cells. That synthesis gave 14,839
 bank cells at depth 4, and each entry adds about 1,200, so the depth is 6. The
-bank then synthesises to 17,320 cells and the top's own logic to 25,534. The
-top is above its estimate mainly because of the 8-entry queue of 301-bit
-requests and the 48 words of code store.
+first synthesis at depth 6 gave 17,320 bank cells and 25,534 of the top's own.
+The frozen RTL gives 17,236 and 25,603 (Cell count, above). The top is above
+its estimate mainly because of the 8-entry queue of 301-bit requests and the
+48 words of code store.
 
 Pipelines
 ---------
@@ -274,9 +348,15 @@ The table gives the outline of the first routed pass. The frozen outline
   Request pins run east from x = 102 um in the order ``req_credit``,
   ``req_valid``, ``req_op``, ``req_bank``, ``req_row``, ``req_be``,
   ``req_data``, each bus least significant bit first. Return pins and ``clk``
-  run north from 2 um above the notch's corner. Each pin sits on the track of
-  its layer nearest to its nominal place on a 0.192 um step, so the spacing
-  alternates around that step.
+  run north from 2 um above the notch's corner. Both rows step 0.384 um, so
+  the request row reaches x = 218 um, into the band above bank column 1, and
+  the return row about y = 420 um. Each pin sits on the track of its layer
+  nearest to its nominal place, so the spacing alternates around that step.
+- Pins are placed after the grid. A pin never lies within 0.1 um of a supply
+  shape on its layer, and a strap that ends within 1 um of the edge blocks its
+  span along the edge. Where a pin would break that, it and every later pin
+  of its row move on past the strap. The straps lie at the same places in both
+  revisions, so the request pins move by exactly the strip's depth.
 - No cell, wire, via or grid shape of the tile enters the notch, and the LEF
   abstract shows the L.
 - The far banks are about 520 um of route from the notch corner. The column
@@ -460,10 +540,16 @@ Timing budgets
      - clk, hclk
      - 40% of the period
 
-Budgets count from the mean clock arrival at the port registers. Port drivers
-are BUFx4 and loads 4 fF. Timing is closed with 5% OCV on cells and nets and
-10% on the SRAMs, whose only timing view is typical. At placement the worst
-slow-corner slack must be within 50 ps of zero before routing starts.
+Budgets count from the mean clock arrival at the top's own registers, which
+are all registers of ``sb_tile`` on that clock outside ``u_bank0`` to
+``u_bank7``. The tile's sign-off sees each bank as a Liberty macro, so the
+banks' registers are not counted there. The flat timing run across both levels
+leaves them out of the mean as well, so that its port paths count from the
+same arrival as the sign-off's.
+
+Port drivers are BUFx4 and loads 4 fF. Timing is closed with 5% OCV on cells
+and nets and 10% on the SRAMs, whose only timing view is typical. At placement
+the worst slow-corner slack must be within 50 ps of zero before routing starts.
 
 Bank port budgets
 ~~~~~~~~~~~~~~~~~
@@ -487,16 +573,60 @@ Power
 
 - Bank grid: M1 and M2 rails, M5 and M6 straps, power pins on M6. The SRAMs'
   supply pins on M4 connect to the M5 straps.
-- Tile grid: an M8 and M9 mesh over the L, with via stacks down to each bank's
-  M6 pins and to the top's own rails. The notch gets no grid.
+- Tile grid: M8 and M9 carry supply only, with a 1.6 um strap of each rail
+  every 10 um on both layers over the whole L. M7 straps (0.544 um, one of
+  each rail every 25 um) cross every bank and take its M6 stripes, so a
+  bank's current runs at most 5 um along M7 to an M8 strap of its rail. In the
+  band and the west arm the cells' M1 and M2 rails reach narrow M5 straps
+  (0.12 um, a pair every 10.8 um) through single-cut stacks, and M6 straps
+  (0.288 um, a pair every 10.8 um) join those to M7, so no supply shape wider
+  than one signal track stands on M3 or M4. The notch gets no grid.
 - The chip grid feeds the tile through 16 um square via farms on a 50 um pitch
-  for each rail. Each farm is modelled as several source points on the M9
-  straps under it.
+  for each rail. Both rails share the farm rows, which start at y = 29 um,
+  with VDD farms from x = 8 um and VSS farms half a pitch east. One row lies at
+  y = 279 um, below revision B's strip, so both revisions keep the same 134
+  farms. Each farm is modelled as eight source points on the two M9 straps of
+  its rail under it.
 - The static IR-drop limit of 3% per rail is shared out: 0.75% in the bank and
   2.25% at the top.
 - The power workload is the bench's ``+test=march`` run, all banks in array
   test. Each 256x64 SRAM is taken at 4 mW and each 256x32 at 2 mW, 144 mW for
   the tile, about 1.5 W/mm2 over a bank.
+
+IR-drop budget of the tile grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off takes power and IR drop at its power corner, TT at 0.7 V, so the
+budget is a share of 0.7 V. On the march run a bank draws 34.44 mW
+(``runs/bank_route.rst``) and the tile 283.3 mW, 7.76 mW of it in the top's
+own cells (``runs/tile_eco.rst``, ``runs/tile_ir.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - each rail
+   * - limit over both levels, 3% of 0.7 V
+     - 21.0 mV
+   * - bank's share, 0.75%
+     - 5.25 mV
+   * - top's share, 2.25%
+     - 15.75 mV
+   * - current of one bank (34.44 mW)
+     - 49.2 mA
+   * - current of the top's own cells (7.76 mW)
+     - 11.1 mA
+   * - current of the whole tile (283.3 mW)
+     - 404.7 mA
+   * - via farms to a bank's M6 pins, one bank's current
+     - at most 0.32 ohm
+   * - the same, carrying the whole tile's current
+     - at most 38.9 mohm
+
+The top's 15.75 mV allows 0.32 ohm between the via farms and a bank's M6 pins
+where the path carries that bank's 49.2 mA alone, and 38.9 mohm where it
+carries the whole tile's 404.7 mA. The tile grid is sized in the floorplan
+stage from this budget.
 
 Verification
 ------------

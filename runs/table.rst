@@ -200,3 +200,53 @@ flow's own figure on placement estimates.
      - 57 router markers; 34 deck markers at two request pins
      - 39,192 cells
      - ``tile_eco.rst``
+   * - bank, outputs built for 50 fF and 250 ps (not adopted)
+     - bank
+     - routed, fill (flow's report)
+     - -17.9
+     - -70.6
+     - +2.9
+     - 0
+     - 0 router markers
+     - 20,534 cells after the tree
+     - ``bank_outputs.rst``
+   * - tile, dense M8 and M9 mesh, narrow M5 and M6 straps, pins clear of the straps (first pass)
+     - tile
+     - global route; detailed route stopped in iteration 1
+     - +0.6
+     - 0.0
+     - -1.4
+     - 1,356
+     - 7,933 router markers after iteration 0 (run 2: 8,757)
+     - 38,632 cells
+     - ``tile_grid.rst``
+   * - tile revision B, same flow (first pass)
+     - tile B
+     - global route
+     - -9.6
+     - -58.6
+     - +14.6
+     - 3,862
+     - not reached
+     - 38,535 cells
+     - ``tile_grid.rst``
+   * - tile, band's top row removed, VSS farms east of VDD, band blockage to x = 260 um at 35% (second pass)
+     - tile
+     - global route; own IR check passes on placement
+     - -3.2
+     - -11.4
+     - +9.4
+     - 974
+     - not reached
+     - 40,479 cells
+     - ``tile_grid.rst``
+   * - tile revision B, second pass
+     - tile B
+     - global route
+     - -43.0
+     - -183.8
+     - +7.8
+     - 2,871
+     - not reached
+     - 39,221 cells
+     - ``tile_grid.rst``

@@ -85,6 +85,10 @@ for row in range(rows):
             y = bounding_box.bottom + row * size
             shades[level].insert(db.Box(x, y, x + size, y + size))
 print(f"congestion.py: {guides} guides, busiest bin at {100 * peak:.0f}% of its busiest layer's tracks")
+for name in sorted(pitches):
+    usages = [count * pitches[name] / arguments.bin for line in demand[name] for count in line]
+    busy = [usage for usage in usages if usage >= limits[-1]]
+    print(f"congestion.py: {name} {len(busy)} bins at {100 * limits[-1]:.0f}% or more, busiest {100 * max(usages):.0f}%")
 
 # PICTURE
 layout = db.Layout()

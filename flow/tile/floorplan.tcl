@@ -54,6 +54,17 @@ foreach row [$block getRows] {
   }
 }
 
+# The band's top row ends 0.05 um under the notch, whose obstruction keeps every strap off
+# that row's upper rail. The rail, VSS, was then fed only from the west arm and dropped 105 mV
+# at the band's east end, so the row goes.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] > [ord::microns_to_dbu $notch_x]
+      && [$box yMax] > [ord::microns_to_dbu [expr {$notch_y - 0.27}]]} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # BANKS
 # Bank b hangs off column b % 4 of the band and sits in row b / 4, counted from the south.
 # The column pitch is a multiple of 0.144 um, the common pitch of the M3 and M5 tracks, so that

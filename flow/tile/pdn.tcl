@@ -11,14 +11,16 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # VIA FARMS
-# The chip grid feeds each rail through 16 um square via farms on a 50 um pitch, VSS offset
-# from VDD by half a pitch in both directions. A farm is kept only where it lies wholly in the
-# L. The lattice starts 8 um off the west edge and puts a farm row at y = 279 um, just below
-# revision B's strip, and the next one above revision A's notch corner, so both revisions keep
-# exactly the same farms in the band.
+# The chip grid feeds each rail through 16 um square via farms on a 50 um pitch. Both rails
+# share the rows, VSS half a pitch east of VDD, so that each rail has a farm within 30 um of
+# the die's south-west corner. With VSS also half a pitch north, that corner's VSS current
+# crossed 80 um of mesh and the lowest stripe of u_bank0 dropped 2.7%. A farm is kept only
+# where it lies wholly in the L. The rows start at y = 29 um and one lies at y = 279 um, just
+# below revision B's strip, with the next above revision A's notch corner, so both revisions
+# keep exactly the same farms.
 set farm_size 16.0
 set farm_pitch 50.0
-set farm_first {VDD {8.0 29.0} VSS {33.0 54.0}}
+set farm_first {VDD {8.0 29.0} VSS {33.0 29.0}}
 
 proc farms_in_outline {notch_y} {
   global farm_size farm_pitch farm_first tile_width tile_height notch_x

@@ -28,12 +28,14 @@ foreach {cell port} {TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H} {
 # into two clusters, at the notch corner and in the west arm, with 12 to 13.5 signal pins per
 # um2, and global route overflowed there. A lower target spreads them.
 #
-# Two partial blockages hold half the target density while the cells find their places. One is
-# on the notch corner, where the request register, queue and return register gathered by timing.
-# The other is on the band's lowest 27 um, where the column registers sat on top of the banks'
-# pins and the row-0 banks' M7 drops, while the band's upper half was left empty. Both are lifted
-# before legalisation, which would treat them as full blockages.
-set corner_blockage [create_blockage -region [list 96 213.3 200 $notch_y] -max_density 50]
+# Two partial blockages hold down the density while the cells find their places. One is on the
+# band's western half, where the request register, queue and return register gathered by timing
+# and the global route's guides asked for up to 1.8 times M4's tracks while the band's eastern
+# half stayed empty. It holds 35% from the notch corner to x = 260 um, past bank column 1.
+# The other holds half the target on the band's lowest 27 um, where the column registers sat on
+# top of the banks' pins and the row-0 banks' M7 drops. Both are lifted before legalisation,
+# which would treat them as full blockages.
+set corner_blockage [create_blockage -region [list 96 213.3 260 $notch_y] -max_density 35]
 set floor_blockage [create_blockage -region [list 0 213.3 516 240] -max_density 50]
 global_placement -timing_driven -routability_driven -density 0.4 -pad_left 1 -pad_right 1
 odb::dbBlockage_destroy $corner_blockage

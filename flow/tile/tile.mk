@@ -1,5 +1,5 @@
 .PHONY: tile tile-synth tile-abstract tile-floorplan tile-pdn tile-farms tile-place tile-cts tile-route \
-	tile-eco tile-grid tile-final tile-views tile-pictures tile-lef tile-early tile-early-placed tile-clean tile-b
+	tile-eco tile-final tile-views tile-pictures tile-lef tile-early tile-early-placed tile-clean tile-b
 
 # REVISION
 # Revision B cedes a strip along the notch's south edge. It builds in its own folder with its own
@@ -41,8 +41,7 @@ TILE_ROUTE_ITERATIONS ?= 1
 # The post-route repair stage keeps this much hold margin (ps) at the fast corner. Its second
 # detailed route stops after iteration TILE_ECO_ITERATIONS. Four iterations took 120 minutes on
 # 12 threads and left 57 violations, the last two taking 14 and 10 minutes. Fill and the views
-# take TILE_FINAL_SOURCE: the repaired database, 5_3_grid for the denser supply mesh on it, or
-# 5_route.
+# take TILE_FINAL_SOURCE: the repaired database or 5_route.
 TILE_ECO_HOLD_MARGIN ?= 10
 TILE_ECO_ITERATIONS  ?= 3
 TILE_FINAL_SOURCE    ?= 5_2_eco
@@ -57,7 +56,6 @@ tile-place: $(TILE_BUILD)/3_place.odb
 tile-cts: $(TILE_BUILD)/4_cts.odb
 tile-route: $(TILE_BUILD)/5_route.odb
 tile-eco: $(TILE_BUILD)/5_2_eco.odb
-tile-grid: $(TILE_BUILD)/5_3_grid.odb
 tile-final: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds
 tile-views: $(addprefix $(TILE_BUILD)/views/sb_tile,.lef _slow.lib _typical.lib _fast.lib .v .gds)
 tile-lef: $(TILE_BUILD)/sb_tile.lef
@@ -148,10 +146,6 @@ $(TILE_BUILD)/5_2_eco.odb: $(TILE_BUILD)/5_route.odb $(TILE_FLOW)/eco.tcl $(TILE
 		$(TILE_LOADS)
 	$(call tile_stage,5_2_eco,eco.tcl)
 
-# Denser M8 and M9 straps on the routed database
-$(TILE_BUILD)/5_3_grid.odb: $(TILE_BUILD)/5_2_eco.odb $(TILE_FLOW)/grid.tcl $(TILE_FLOW)/outline.tcl
-	$(call tile_stage,5_3_grid,grid.tcl)
-
 $(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/$(TILE_FINAL_SOURCE).odb $(TILE_FLOW)/final.tcl $(TILE_FLOW)/report.tcl \
 		$(TILE_LOADS)
 	$(call tile_stage,6_final,final.tcl)
@@ -201,6 +195,17 @@ $(TILE_BUILD)/views/sb_tile.v: $(TILE_BUILD)/6_final.v
 $(TILE_BUILD)/views/sb_tile.gds: $(TILE_BUILD)/6_final.gds
 	mkdir -p $(TILE_BUILD)/views
 	cp $< $@
+
+# HAND-OFF
+# The tile's views read the bank's, so the bank's final database is taken as it stands too.
+TILE_HANDOFF       := $(HANDOFF)/tile_$(if $(filter B,$(TILE_REVISION)),b,a)
+TILE_HANDOFF_VIEWS := $(addprefix $(TILE_BUILD)/views/sb_tile,.gds .lef _slow.lib _typical.lib _fast.lib .v)
+
+.PHONY: tile-handoff
+
+tile-handoff:
+	$(call handoff_views,$(TILE_BUILD)/6_final.odb,$(BANK_BUILD)/6_final.odb,$(TILE_HANDOFF_VIEWS))
+	$(call handoff_files,$(TILE_BUILD)/6_final.odb,$(TILE_HANDOFF_VIEWS),sb_tile,$(PROJECT_ROOT)/flow/constraints/tile,$(TILE_HANDOFF))
 
 # PICTURES
 # The congestion map is drawn from the global route's guides, each layer against its own tracks.
