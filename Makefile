@@ -26,13 +26,24 @@ mutants:
 	$(SIGNOFF) run signoff/tile.toml -j $(NUM_CORES) --only mutants --out build/signoff/mutants
 
 # OWN CHECKS
-.PHONY: scan-sim xsim
+.PHONY: scan-sim xsim gate-tests
 
 scan-sim:
 	python3 checks/scan_sim.py
 
 xsim:
 	python3 checks/xsim.py
+
+# The bench's march, func and stream runs on one revision's final netlist with the bank's in all eight places (hours)
+TILE_REVISION     ?= A
+GATE_TILE_NETLIST ?= build/$(if $(filter B,$(TILE_REVISION)),tile_b,tile)/6_final.v
+GATE_BANK_NETLIST ?= build/bank/views/sb_bank.v
+GATE_JOBS         ?= 2
+
+gate-tests:
+	@test -n "$(filter A B,$(TILE_REVISION))" || (echo "gate-tests: FAIL: TILE_REVISION is $(TILE_REVISION), expected A or B"; exit 1)
+	python3 checks/gate_tests.py --tile-netlist $(GATE_TILE_NETLIST) --bank-netlist $(GATE_BANK_NETLIST) \
+		--jobs $(GATE_JOBS) --out build/gatetests/$(TILE_REVISION)
 
 # Each level's full sign-off run; FLAT_OPTIONS=--placed times the placed netlists without parasitics.
 BANK_SIGNOFF   ?= build/signoff/bank

@@ -105,10 +105,10 @@ review of the plan, worked the same way.
        placement blockages) lies in clusters at the notch corner and in the
        west arm, not across the band (``runs/tile_frozen_grt.rst``,
        ``runs/tile_signoff.rst``), and revision A is routed in detail with 52
-       router markers left (``runs/tile_eco.rst``). Revision B overflows by
-       3,624 at global route, with the band's western half above 90% of its
-       tracks where the request queue sits beside its pins. It has not been
-       routed in detail (``runs/tile_repair.rst``).
+       router markers left (``runs/tile_eco.rst``). With the current flow
+       revision A overflows by 974 and revision B by 2,871 at global route, M4
+       taking the demand while M6 has room. Revision B has not been routed in
+       detail (``runs/tile_grid.rst``).
    * - R9
      - One source point per bump on a 50 um pitch gives 2.7% drop at the top
        alone.
@@ -120,12 +120,12 @@ review of the plan, worked the same way.
        (``runs/bank_route.rst``). On the tile it loads each bank at one node
        and reads VDD 5.77% and VSS 7.18%, a figure that stands for no place on
        the grid. ``make tile-ir``, with each bank's current at the vias on its
-       M6 supply pins, reads VDD 4.01% and VSS 15.35% on the final database,
-       and VDD 1.44% and VSS 2.76% with the denser M8 and M9 mesh of the grid
-       stage (sums with the bank 1.81% and 3.13%), so VSS still misses both
-       the top's 2.25% and the 3% sum (``runs/tile_ir.rst``,
-       ``runs/tile_eco.rst``). Fill, views and sign-off have not been run on
-       the grid stage's database.
+       M6 supply pins, reads VDD 4.01% and VSS 15.35% on the final database
+       (``runs/tile_ir.rst``). The grid is now sized in the floorplan stage,
+       with a 1.6 um M8 and M9 strap of each rail every 10 um and the farms
+       kept alike in both revisions, and on its placed database the check
+       reads VDD 0.915% and VSS 1.600% (sums 1.283% and 1.974%). That grid has
+       not been routed or signed off yet (``runs/tile_grid.rst``).
    * - R10
      - A partial write to bank 0, one to bank 1 and a read to bank 2 on
        consecutive cycles were taken to return the read after 10 cycles.

@@ -381,20 +381,27 @@ from revision A's pin file. The pin file of each hand-off is binding.
      - 0.384 um
      - y 270.012 to 329.916 um
 
-Note that the request pins at x 117.2 to 117.8 um and 142.2 to 142.7 um meet
-the ends of two M7 supply straps and carry the open DRC markers of the sign-off
-run. The request group must leave those strap columns free, so its positions
-can still change in the next floorplan.
+The table is that of the final database handed over today. Its request pins
+at x 117.2 to 117.8 um and 142.2 to 142.7 um meet the ends of two M7 supply
+straps and carry the open DRC markers of the sign-off run. The current flow
+places the pins after the grid, clear of every supply shape on their layer,
+and steps both link rows 0.384 um: the request row then runs from x = 102 to
+218.364 um and the return row from y = 310.12 to 419.472 um, with the west
+group unchanged. Those positions hold once the tile is routed with the current
+flow.
 
 Supply
 ~~~~~~
 
-The chip grid feeds each rail through 16 um square via farms on a 50 um pitch,
-VSS offset from VDD by half a pitch in both directions. A farm is used only
-where it lies wholly in the L, and two M8 and two M9 straps of its rail cross
-under it. Sign-off models each farm as eight feed points on its two M9 straps,
-2 and 6 um either side of the farm's centre. The flow's grid stage writes the
-points of each revision, which are copied into the farm table of that
+The chip grid feeds each rail through 16 um square via farms on a 50 um pitch.
+In the current flow both rails share the farm rows, which start at y = 29 um,
+with VDD farms centred at (8 + 50i, 29 + 50j) um and VSS farms at
+(33 + 50i, 29 + 50j) um. A farm is used only where it lies wholly in the L,
+and one row lies at y = 279 um, just below revision B's strip, so both
+revisions use the same 134 farms. Two M9 straps of a farm's rail run under it,
+5 um either side of its centre. Sign-off models each farm as eight feed points
+on those straps, 2 and 6 um either side of the centre. The grid stage writes
+the points of each revision, which are copied into the farm table of that
 revision's sign-off configuration (``make tile-farms``). The LEF abstract
 shows the M9 straps as supply pins. The chip must put its farms over those
 points.
@@ -402,22 +409,23 @@ points.
 Static IR drop is held to 3% per rail from the farms to the cells with all
 banks in array test, split 0.75% in the bank and 2.25% at the top because the
 two drops add. The drop in the chip grid above the farms is outside this
-budget. The tile grid below the farms will change with the next floorplan, so
-every grid figure here is that of the final database handed over.
+budget.
 
-- In that database VDD farms are centred at (25 + 50i, 25 + 50j) um and VSS
-  farms at (50 + 50i, 50 + 50j) um, 64 VDD and 62 VSS farms in all, with the
-  two straps of each farm 4 um either side of its centre. Revision B's
-  outline keeps 64 VDD and 53 VSS of them.
+- The final database handed over today was built with the first grid, whose
+  farms were centred at (25 + 50i, 25 + 50j) um for VDD and
+  (50 + 50i, 50 + 50j) um for VSS, 64 VDD and 62 VSS in all, with two straps
+  4 um either side of each centre. The farm tables in the sign-off
+  configurations already follow the current flow, so the hand-off and the
+  farm tables agree again only once the tile is routed with the current grid.
 - The bank's own drop is 0.37% on each rail, against its 0.75% (run record
   "Bank, placement to GDS").
 - The top's drop is open. Sign-off loads each bank at one node and reads VDD
   5.77% and VSS 7.18%. With each bank's current drawn evenly at the vias on
   its M6 supply pins, the project's own check reads VDD 4.01% and VSS 15.35%
   (run record "Tile: static IR drop with the banks' current at their M6 pins",
-  section Result). A denser M8 and M9 mesh, not in the handed-over database,
-  reads VDD 1.44% and VSS 2.76% by the same check (same record, section A
-  denser M8 and M9 mesh).
+  section Result). The current flow's grid reads VDD 0.915% and VSS 1.600%
+  by the same check on its placed database, not yet routed (run record
+  "Tile: a supply grid sized for its current, pins clear of the straps").
 
 The tile draws 283.3 mW on the march run in that sign-off run, 275.6 mW of it
 in the eight banks. The SRAMs are taken at 4 mW for each 256x64 macro and 2 mW

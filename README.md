@@ -11,7 +11,7 @@ pseudo-request generator with a MISR for functional tests, a fail-bit-map
 collector and an AHB-Lite slave. The tile wraps around the tag pipeline's
 notch and ships in two outline revisions.
 
-![Tile, revision A, repaired after routing, routed again and filled: eight banks (blue) in two rows under the band and the west arm (grey rows), the notch (hatched), the pin rows (dark red) and the M7 straps](runs/tile_eco_final.png)
+![Tile, revision A, the final database of commit e71854b's flow (sign-off open): eight banks (blue) in two rows under the band and the west arm (grey, filled), the notch (hatched), the pin rows (dark red) and the first grid's M8 and M9 straps](runs/tile_eco_final.png)
 
 The specification is in `doc/`: `spec.rst` (structure, pipelines, floorplan,
 clocking, budgets), `interface.rst` (every port and register, fully enough to
@@ -28,7 +28,11 @@ placed and routed by the flow of commit `adf8d58` (run 2,
 `runs/tile_signoff.rst`), then repaired after routing and routed again with
 four detailed-route iterations (`make -f flow/Makefile tile-eco`, 57 router
 markers left), and fill and views are built from that database by the flow
-of commit `e71854b`. The tile's figures come from one full
+of commit `e71854b`. The flow has changed since (a grid sized for its
+current, pins clear of the straps, a wider spread of the band's logic), and
+the changed flow has been taken to global route on both revisions and to the
+first detailed-route iteration on revision A (`runs/tile_grid.rst`), so those
+figures are named as such. The tile's sign-off figures come from one full
 `signoff run signoff/tile.toml --record` on it,
 every check in both modes (`runs/tile_eco.rst`): timing (setup, hold, SDC,
 corners, clocks, crossings) and every function, logic, grid, macro,
@@ -40,21 +44,21 @@ electrical stay open with their figures. The run ends SIGNOFF OPEN.
 | core clock, bank | 1.0 GHz, SS | setup +2.5 ps, hold +5.3 ps (FF), extracted | `runs/bank_route.rst` |
 | core clock, tile | 1.0 GHz, SS | met in both modes on sign-off's extraction (slack check 36 of 36); the flow's own report reads setup +15.7 ps at SS and hold +4.1 ps at FF | `runs/tile_eco.rst` |
 | fabric clock | 500 MHz | met at placement, crossings over 600 ps inside their 1 ns bound | `runs/tile_place.rst` |
-| flat timing across both levels | setup and hold met | fails only on paths from or to the tile's ports, whose budgets count from a bank register here: func setup -22.7 ps at SS, hold -3.8 ps (func) and -0.6 ps (shift) at FF; every path across a bank boundary passes (hold +5.5 ps); shift setup +427.3 ps | `runs/tile_eco.rst` |
+| flat timing across both levels | setup and hold met | met: func setup +14.1 ps at SS, hold +2.2 ps at FF (both inside the banks), port paths +23.6 ps and +11.6 ps, shift setup +427.3 ps, with the port budgets counted from the top's registers as in sign-off | `runs/flat_timing.rst` |
 | ten-pass March C- | at most 2,700 cycles | 2,567 | bench `+test=march` |
 | link throughput | at least 995 accesses per 1,000 cycles | 1,000 | bench `+test=stream` |
 | read latency | at most 9 cycles | 8, checked on every read | bench, all runs; `make targets` |
 | array and functional tests on the signed-off netlists | pass | every bench run (march and func among them, four start states each) passes on the bank's routed netlist and on the tile's routed netlist with the banks as RTL, in sign-off's gate simulation | `runs/tile_signoff.rst` |
-| cells per bank | about 22,000 (ceiling 44,000) | 17,241 synthesised at `FAIL_LOG_DEPTH` 6, 21,577 placed after the tree and repair | `runs/bank_route.rst` |
+| cells per bank | about 22,000 (ceiling 44,000) | 17,236 standard cells synthesised at `FAIL_LOG_DEPTH` 6 (17,241 with the five SRAMs), 21,577 placed after the tree and repair | `runs/bank_route.rst` |
 | top's own cells | about 18,000 (ceiling 36,000) | 25,603 synthesised, 38,888 after the tree and hold repair | `runs/tile_signoff.rst` |
-| all cells | about 194,000 | 163,531 (8 x 17,241 + 25,603) synthesised | run records |
+| all cells | about 194,000 | 163,491 standard cells synthesised (8 x 17,236 + 25,603), 163,531 with the 40 SRAMs; the specification (Capacity, cell count) gives why | run records |
 | bank utilization | 54% | 53.4% routed | `runs/bank_route.rst` |
 | channels between banks | at most 12 um | 11.904 um between columns, 12 um between rows | `flow/tile/floorplan.tcl` |
 | routing layers | bank M1 to M6, top M1 to M7, power M8 and M9 | bank M2 to M6 signal, M6 supply pins; top M2 to M7 signal, M8 and M9 grid | `runs/bank_route.rst`, `runs/tile_signoff.rst` |
 | SLVT share | at most 25% | bank 8.8% routed, tile 9.2% routed | run records |
 | clock skew and insertion, bank | none stated | skew 57.6 ps, mean insertion 263 ps at SS | `runs/bank_route.rst` |
 | clock skew and insertion, tile | none stated | skew 104.9 ps, insertion 679.7 ps at SS, from sign-off's report | `make targets`, `runs/tile_eco.rst` |
-| static IR drop | at most 3% per rail, bank and top together | bank 0.37% and 0.37% (of its 0.75% share); top, with each bank's current at the vias on its supply pins (`make tile-ir`): VDD 4.01%, VSS 15.35% (sums 4.38% and 15.72%); with the denser M8 and M9 mesh of the grid stage, not yet in the final database: VDD 1.44%, VSS 2.76% (sums 1.81% and 3.13%); sign-off's own figure (5.77%, 7.18%) is taken at one node per bank | `runs/tile_ir.rst`, `runs/tile_eco.rst` |
+| static IR drop | at most 3% per rail, bank and top together | bank 0.37% and 0.37% (of its 0.75% share); top, with each bank's current at the vias on its supply pins (`make tile-ir`): VDD 4.01%, VSS 15.35% on the final database (sums 4.38% and 15.72%); the current flow's grid, on its placed database only: VDD 0.915%, VSS 1.600% (sums 1.283% and 1.974%); sign-off's own figure on the final database (5.77%, 7.18%) is taken at one node per bank | `runs/tile_ir.rst`, `runs/tile_grid.rst` |
 | DRC, LVS | no class of error beyond a stock block's | bank clean; top: 34 DRC markers in 6 rules on the fifth of its windows that sign-off checks, all at two request pins; 52 router markers and 15 net shorts; LVS 2 shorts (each a rail to signal nets) | `runs/tile_eco.rst` |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (tile); 27 of 30, 95% in control (bank) | `signoff run --only mutants` |
 | coverage | 90% lines and branches | 99.2% lines, 98.8% branches | `signoff run --only coverage` |
@@ -90,10 +94,18 @@ Closed:
   (`make check-cases`).
 - The scan shift simulation passes every chain of both final netlists (4 bank
   chains; the tile's 16 chains with the eight bank netlists inside, in 1,305 s).
-  The four-state simulation passes. Each own check has been seen to fail on a
-  bad input.
+  The four-state simulation passes. The bench's march, func and stream runs
+  pass on the tile's final netlist with the bank's final netlist in all eight
+  places (`make gate-tests`). Each own check but that one has been seen to
+  fail on a bad input.
 - RTL freeze, with the tile outline derived from the routed bank and the
-  band's measured wiring (`doc/spec.rst`, RTL freeze and outline).
+  band's measured wiring (`doc/spec.rst`, RTL freeze and outline). The
+  outline is a locked goal of both levels, and `signoff lock` passes.
+- Flat timing across both levels passes on the repaired tile, with the port
+  budgets counted from the top's own registers as in the tile's sign-off
+  (`runs/flat_timing.rst`).
+- `make handoff` builds the hand-off views of the bank and of revision A from
+  their final databases, and fails for revision B, which has none yet.
 - Revision B is a switch of the same flow (`make tile-b`) with its own
   sign-off configuration; it has been built through global route
   (`runs/tile_repair.rst`), and the pin comparison passes on floorplan-stage
@@ -112,28 +124,32 @@ Open (each stands in `signoff/pending` with its figure):
   banks' return nets, which run about 110 um up the channels between the
   row-1 banks. The channels hold no rows, so the repair can buffer them only
   where they leave the channel.
-- Global route overflows in the band (1,837): the request queue sits in the
-  band's western half beside its pins and drives all four columns from there.
+- Global route overflows in the band: 1,837 on the final database, 974 with
+  the current flow (2,871 on revision B). M4 holds the demand (up to 1.78
+  times its tracks) while M6 has room, and the BIST fills the lower third of
+  the west arm. Revision B's widened spread costs 43 ps of setup on
+  `req_valid` into the request register's clock gate.
 - IR drop. The sign-off command hangs each bank's 34.44 mW on one node at the
   bank's centre (item marked `tool:`, 5.77% and 7.18% there). The own check
   `make tile-ir` stands in, with each bank's current drawn at the vias on its
-  M6 supply pins, and fails: VDD 4.01% and VSS 15.35% against 2.25%, because
-  the M7 straps carry the row-0 banks' current up to 45 um to the first M8
-  strap of their rail. A grid stage that adds M8 and M9 straps to the routed
-  database (`make -f flow/Makefile tile-grid`) brings this to VDD 1.44% and
-  VSS 2.76% (sums with the bank 1.81% and 3.13% against 3%), VSS worst at the
-  die's south-west corner, farthest from a VSS farm. Fill, views and sign-off
-  have not been run on it. `make targets` still sums sign-off's own figure
-  and fails.
+  M6 supply pins, and fails on the final database: VDD 4.01% and VSS 15.35%
+  against 2.25%. The grid is now sized in the floorplan stage (a 1.6 um M8 and
+  M9 strap of each rail every 10 um, farms kept alike in both revisions), and
+  on that grid's placed database the check passes (VDD 0.915%, VSS 1.600%).
+  Neither check has run on a routed database of the new grid, and
+  `make targets` still sums sign-off's own figure and fails. The sign-off
+  farm points (`signoff/tile.farms.toml`) follow the new lattice, which the
+  final database of `e71854b` does not have.
 - The tile's clock tree: skew 104.9 ps and insertion 679.7 ps at SS
   (`make targets`), with the top's registers spread widely.
-- Flat timing across both levels fails on the tile's port paths only, whose
-  budgets count from a bank register's clock arrival there: func setup
-  -22.7 ps at SS, hold -3.8 ps (func) and -0.6 ps (shift) at FF. Every path
-  across a bank boundary passes since the repair's 10 ps hold margin.
-- Revision B is built through global route only (overflow 3,624, setup
-  -7.2 ps on placement estimates), and the pin comparison has not run on
-  final views.
+- The return nets' slew: building the bank's outputs for the measured 50 fF
+  broke the bank's own setup at its fail-log clock gates and was not adopted
+  (`runs/bank_outputs.rst`). Repeater rows in the channels at the top, or a
+  later clock for those gates in the bank, remain to be tried.
+- Revision B is built through global route only (overflow 2,871, setup
+  -43.0 ps with the current flow), and the pin comparison has not run on
+  final views. On grid-stage abstracts of the current flow it passes for
+  every pin.
 - The top's own cell count, 25,603, is above the estimate of 18,000 (and
   under the ceiling). The request queue and the code stores take most of it.
 - Two weaknesses of the bench. At the specified clocks a START written over
@@ -166,10 +182,10 @@ OpenROAD, Verilator, KLayout, Python 3, and `rumur` for the protocol models
 | `make bench`, `make mutants` | the bench and the mutants through `signoff` |
 | `make bank`, `make tile`, `make tile-b` | each level to GDS and views, one database per stage under `build/` (`tile-b` is revision B, in `build/tile_b/`) |
 | `make -f flow/Makefile tile-eco` | post-route repair of the routed tile (slew, setup, hold on the extracted wires) and a second detailed route of four iterations; fill and views take this database (`TILE_FINAL_SOURCE=5_2_eco`) |
-| `make -f flow/Makefile tile-grid` | the denser M8 and M9 mesh on the repaired database; `TILE_FINAL_SOURCE=5_3_grid` builds fill and views from it (not yet signed off) |
 | `make -k signoff` | both levels from their sources, each level's full `signoff run`, then the own checks (hours) |
-| `make scan-sim`, `make xsim`, `make flat-timing`, `make targets`, `make targets-b`, `make tile-ir`, `make pin-compare` | the own checks, below |
+| `make scan-sim`, `make xsim`, `make gate-tests`, `make flat-timing`, `make targets`, `make targets-b`, `make tile-ir`, `make pin-compare` | the own checks, below |
 | `make bank-picture`, `make tile-picture` | layout pictures of the placed databases |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, both modes' SDC and a pin file of each level under `build/handoff/`, from its final database (`doc/integration.rst`) |
 
 `build/` holds every result and is never committed.
 
@@ -177,7 +193,7 @@ OpenROAD, Verilator, KLayout, Python 3, and `rumur` for the protocol models
 
 `signoff` does not shift the scan chains, its simulations start from known
 values, it times each level on its own, and some targets are not among its
-checks. Five checks of our own cover these. Each prints one line for each
+checks. Checks of our own cover these. Each prints one line for each
 item and exits non-zero on any failure, missing file, unparsed report or tool
 error.
 
@@ -190,6 +206,14 @@ only QN. The cells are the kit's Verilog models, whose RVT bodies stand in for
 the L and SL cells, and the SRAMs are empty shells. On the bank's final netlist all 4 chains pass in
 54 s. On the tile's final netlist, with the bank's final netlist in all eight
 places, all 16 chains pass in 1,305 s (`runs/tile_signoff.rst`).
+
+`make gate-tests` (outside CI, hours) runs the bench's `+test=march`,
+`+test=func` and `+test=stream` on a revision's final tile netlist with the
+bank's final netlist in all eight places, in Verilator with the kit's cell
+models. On revision A's final netlist all three pass (march 2,567 cycles,
+stream 1,000 accesses per 1,000 cycles), after a 76-minute build and 124
+minutes of runs (`runs/gate_tests.rst`). It has not yet been seen to fail on
+its bad input.
 
 `make xsim` simulates the RTL with the kit's SRAM models, whose contents start
 unknown. Both resets are asserted from power-up (`rst_n` for the least allowed
@@ -206,11 +230,15 @@ reports setup at SS and hold at FF for both modes, one corner a session, with
 the specification's derates. The tile's SPEF has `|` for its divider, since
 its cell names hold `/`; `read_spef` escapes those against the session's own
 divider, which therefore stays `/` (set to `|`, as before, it left 63,876
-drivers without parasitics). On the routed tile and the sign-off run's
-SPEF every loaded driver is annotated, and the check fails on real misses:
-on the repaired tile func setup -22.7 ps at SS and hold -3.8 ps at FF, both
-on port paths (`runs/tile_eco.rst`). Each of the four sessions
-took about ten minutes with four side by side.
+drivers without parasitics). The port budgets count from the mean clock
+arrival at the top's own registers, as in the tile's sign-off: the bank clock
+pins are cut while the SDC takes that mean, and the check compares the chosen
+register with sign-off's. The clock gates are timed with the SEQ views that
+the tile's sign-off run reads, because the kit's own views carry a condition
+on the gate's enabled arc that stops `clk` at every gate in shift mode. On
+the repaired tile every session passes (func setup +14.1 ps at SS, hold
++2.2 ps at FF, port paths +23.6 ps and +11.6 ps), in 50 minutes with two
+sessions side by side (`runs/flat_timing.rst`).
 
 `make targets` reads the databases and both levels' sign-off reports and holds
 them to the targets that `signoff` does not judge: bank utilization (54%
@@ -226,10 +254,11 @@ database as a SPICE deck, with the standard cells' loads scaled to the tile
 report's power of its own cells. Each bank's power (the bank report's
 `power_mw`) is then drawn evenly at the M7 to M6 vias on its supply pins, and
 ngspice (KLU) solves the grid with the via farms' points as the supplies.
-Every node must reach a supply, every node's current must balance within
-1 nA, and the standard cells alone must agree with PSM's own solution within
-1%. The worst drop per rail is held to the tile's 2.25% and, with the bank's
-figure, to 3%. It takes about 17 minutes (`runs/tile_ir.rst`).
+Every node must reach a supply, each node's unbalanced current over its own
+conductance must stay under 1 uV, and the standard cells alone must agree
+with PSM's own solution within 1%. The worst drop per rail is held to the
+tile's 2.25% and, with the bank's figure, to 3%. It takes about 17 minutes
+(`runs/tile_ir.rst`, `runs/tile_grid.rst`).
 
 `make pin-compare` reads both revisions' LEF abstracts and final GDS. The pin
 sets must be equal, every request pin (the notch's south edge) must have moved
@@ -240,15 +269,16 @@ has its final views yet, so it has run only on floorplan-stage abstracts of
 both revisions (728 pins, 303 moved by exactly 20.79 um, 423 unchanged), where
 it fails for want of the GDS.
 
-Each check has been seen to fail on a bad input kept in `tests/cases/`:
+Each check but `make gate-tests` has been seen to fail on a bad input kept in `tests/cases/`:
 
 | input | result |
 |---|---|
 | `scan_broken_chain.py`: a bank netlist with one SI tied to its own flop's QN | chain 3 fails, stream not seen |
 | `scan_chains_without_chain2.tsv` as the bank's chain report | fails before simulation, chain 2 missing |
 | `checks/xsim.py --patch xsim_diag_done_without_reset.patch`: no reset on `diag_done` and `diag_fail` | both outputs unknown, and the STATUS read returns X |
-| `flat_timing_bad_inputs.sh`: a bank netlist without cells, a bank SPEF read for the wrong instance, a missing run folder | each fails with its reason |
+| `flat_timing_bad_inputs.sh`: a bank netlist without cells, a bank SPEF read for the wrong instance, a missing run folder, a tile netlist without its own registers | each fails with its reason |
 | `targets_bad_inputs.sh`: a report with bank utilization at 58.3%, and one with the bank's drop raised to 3.1% | each fails its line |
 | `floorplan_broken_chain.tcl` on the placed bank (the CI floorplan check) | chain 1 stops after 591 flops |
 | `tile_ir_bad_inputs.sh`: a bank report with no IR figures, a bank with no M7 to M6 via, a bank stripe left without vias | each fails with its reason |
+| `gate_tests_bad_return.py`: the tile netlist with the buffer that drives `ret_data[5]` fed a constant 0 | not yet run to its end |
 | `pin_compare_bad_inputs.sh`: a return pin moved, request pins moved by 18.09 um, a bank cell changed in one GDS, a missing GDS | each fails with its reason |
