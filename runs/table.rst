@@ -232,12 +232,12 @@ flow's own figure on placement estimates.
      - ``tile_grid.rst``
    * - tile, band's top row removed, VSS farms east of VDD, band blockage to x = 260 um at 35% (second pass)
      - tile
-     - global route; own IR check passes on placement
+     - global route; own IR check passes on placement; detailed route stopped after iteration 0
      - -3.2
      - -11.4
      - +9.4
      - 974
-     - not reached
+     - 7,417 router markers after iteration 0
      - 40,479 cells
      - ``tile_grid.rst``
    * - tile revision B, second pass

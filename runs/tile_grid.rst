@@ -244,7 +244,9 @@ seven cores and ended at 7,933 violations, against run 2's 8,757::
      - 7,933
 
 The M3 shorts against the stacks are a tenth of run 2's. What is left
-crowds M4, as the global route foretold. The run was stopped in iteration 1
+crowds M4, as the global route foretold. The second pass's placement (below)
+went through iteration 0 as well and ended at 7,417 violations: M4 shorts 551,
+M4 spacing 404, M3 shorts 130. The run was stopped in iteration 1
 to give its cores to the next placement, so this grid has no routed database
 and no DRC or LVS figure yet.
 
@@ -257,8 +259,8 @@ Not done
   about 190 to 870 ps at SS, bank pins included (``4_cts_clock_latency``).
 - Global route still overflows on both revisions (974 and 2,871), so neither
   second pass was meant for a full detailed route. Revision A's second pass
-  was started on detailed routing to read its first iteration; what it reached
-  is in the next record or the table.
+  was routed through iteration 0 only, to read it (59 minutes on ten cores),
+  and then stopped.
 - The own IR check ran on placed databases with placement parasitics and the
   powers of the earlier sign-off runs, not on a routed tile. Sign-off's IR item
   has not run on the new grid.
