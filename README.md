@@ -96,8 +96,8 @@ Closed:
   chains; the tile's 16 chains with the eight bank netlists inside, in 1,305 s).
   The four-state simulation passes. The bench's march, func and stream runs
   pass on the tile's final netlist with the bank's final netlist in all eight
-  places (`make gate-tests`). Each own check but that one has been seen to
-  fail on a bad input.
+  places (`make gate-tests`). Each own check has been seen to fail on a bad
+  input.
 - RTL freeze, with the tile outline derived from the routed bank and the
   band's measured wiring (`doc/spec.rst`, RTL freeze and outline). The
   outline is a locked goal of both levels, and `signoff lock` passes.
@@ -210,10 +210,11 @@ places, all 16 chains pass in 1,305 s (`runs/tile_signoff.rst`).
 `make gate-tests` (outside CI, hours) runs the bench's `+test=march`,
 `+test=func` and `+test=stream` on a revision's final tile netlist with the
 bank's final netlist in all eight places, in Verilator with the kit's cell
-models. On revision A's final netlist all three pass (march 2,567 cycles,
+models and run-time copies of the kit's SRAM models with the write
+corrected. On revision A's final netlist all three pass (march 2,567 cycles,
 stream 1,000 accesses per 1,000 cycles), after a 76-minute build and 124
-minutes of runs (`runs/gate_tests.rst`). It has not yet been seen to fail on
-its bad input.
+minutes of runs (`runs/gate_tests.rst`). With `ret_data[5]` tied low in a
+copy of the tile netlist, the stream run fails from edge 573.
 
 `make xsim` simulates the RTL with the kit's SRAM models, whose contents start
 unknown. Both resets are asserted from power-up (`rst_n` for the least allowed
@@ -269,7 +270,7 @@ has its final views yet, so it has run only on floorplan-stage abstracts of
 both revisions (728 pins, 303 moved by exactly 20.79 um, 423 unchanged), where
 it fails for want of the GDS.
 
-Each check but `make gate-tests` has been seen to fail on a bad input kept in `tests/cases/`:
+Each check has been seen to fail on a bad input kept in `tests/cases/`:
 
 | input | result |
 |---|---|
@@ -280,5 +281,5 @@ Each check but `make gate-tests` has been seen to fail on a bad input kept in `t
 | `targets_bad_inputs.sh`: a report with bank utilization at 58.3%, and one with the bank's drop raised to 3.1% | each fails its line |
 | `floorplan_broken_chain.tcl` on the placed bank (the CI floorplan check) | chain 1 stops after 591 flops |
 | `tile_ir_bad_inputs.sh`: a bank report with no IR figures, a bank with no M7 to M6 via, a bank stripe left without vias | each fails with its reason |
-| `gate_tests_bad_return.py`: the tile netlist with the buffer that drives `ret_data[5]` fed a constant 0 | not yet run to its end |
+| `gate_tests_bad_return.py`: the tile netlist with the buffer that drives `ret_data[5]` fed a constant 0 | the stream run fails, bit 5 wrong in three reads |
 | `pin_compare_bad_inputs.sh`: a return pin moved, request pins moved by 18.09 um, a bank cell changed in one GDS, a missing GDS | each fails with its reason |
