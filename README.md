@@ -30,9 +30,11 @@ four detailed-route iterations (`make -f flow/Makefile tile-eco`, 57 router
 markers left), and fill and views are built from that database by the flow
 of commit `e71854b`. The flow has changed since (a grid sized for its
 current, pins clear of the straps, a wider spread of the band's logic), and
-the changed flow has been taken to global route on both revisions and to the
-first detailed-route iteration on revision A (`runs/tile_grid.rst`), so those
-figures are named as such. The tile's sign-off figures come from one full
+the changed flow of commit `c0f7e35` has been taken to global route on both
+revisions and to the first detailed-route iteration on revision A (second
+pass of `runs/tile_grid.rst`); every figure of that flow below says so. Flat
+timing and the gate-level tests ran on the final databases of `e71854b`
+(`runs/flat_timing.rst`, `runs/gate_tests.rst`). The tile's sign-off figures come from one full
 `signoff run signoff/tile.toml --record` on it,
 every check in both modes (`runs/tile_eco.rst`): timing (setup, hold, SDC,
 corners, clocks, crossings) and every function, logic, grid, macro,
