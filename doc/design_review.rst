@@ -105,10 +105,16 @@ review of the plan, worked the same way.
        placement blockages) lies in clusters at the notch corner and in the
        west arm, not across the band (``runs/tile_frozen_grt.rst``,
        ``runs/tile_signoff.rst``), and revision A is routed in detail with 52
-       router markers left (``runs/tile_eco.rst``). With the current flow
-       revision A overflows by 974 and revision B by 2,871 at global route, M4
-       taking the demand while M6 has room. Revision B has not been routed in
-       detail (``runs/tile_grid.rst``).
+       router markers left (``runs/tile_eco.rst``). With the grid of the
+       second pass revision A overflowed by 974 and revision B by 2,871 at
+       global route, M4 taking the demand while M6 had room
+       (``runs/tile_grid.rst``). With the standard cells' straps on M3,
+       repeater rows between the bank rows and a reserve for each layer, A
+       overflows by 982 and B by 1,463 against the new reserves, and the
+       busiest 4 um bin falls from 178% of M4's tracks to 126% of M6's; what
+       is left lies in the band's western half, from the notch corner to about
+       x = 260 um (``runs/tile_closure_grt.rst``). Revision B has not been
+       routed in detail.
    * - R9
      - One source point per bump on a 50 um pitch gives 2.7% drop at the top
        alone.
@@ -125,7 +131,10 @@ review of the plan, worked the same way.
        with a 1.6 um M8 and M9 strap of each rail every 10 um and the farms
        kept alike in both revisions, and on its placed database the check
        reads VDD 0.915% and VSS 1.600% (sums 1.283% and 1.974%). That grid has
-       not been routed or signed off yet (``runs/tile_grid.rst``).
+       not been routed or signed off yet (``runs/tile_grid.rst``). The
+       current flow takes the standard cells' rails to M3 straps in place of
+       M5 straps and keeps the mesh and the farms; the check has not been run
+       on it (``runs/tile_closure_grt.rst``).
    * - R10
      - A partial write to bank 0, one to bank 1 and a read to bank 2 on
        consecutive cycles were taken to return the read after 10 cycles.

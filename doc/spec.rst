@@ -340,8 +340,18 @@ The table gives the outline of the first routed pass. The frozen outline
   and their outputs are ORed in a chain running west into the return register,
   so one 265-bit return bus crosses the band. A cut through the band near the
   corner carries about 600 wires.
-- The west arm holds the sequencer, code stores, AHB slave, crossing,
-  collector, generator and signature.
+- The west arm holds the sequencer, code stores, AHB slave, crossing and
+  collector. The pattern generator and the signature register are placed
+  with the band's logic, where timing puts them: the generator feeds the
+  request path and the signature reads the return data, and held in the arm
+  their wires crossed the band's western half twice.
+- Rows stand in the band, the west arm and the 12 um gap between the bank
+  rows, where twelve rows (y = 101.52 to 104.76 um) take the row-0 banks'
+  output repeaters: a BUFx6f straight above each loaded output pin, since the
+  bank's drivers are sized for the 4 fF of its SDC and its outputs otherwise
+  run about 110 um to the band unbuffered. The gap's upper 7.24 um is left to
+  the wires that run along it to the channels. The channels between the bank
+  columns take no rows.
 - Request pins sit on the notch's south edge near the corner in bit order, on
   M5 and M7. Return pins and ``clk`` sit on the notch's west edge, on M4 and M6.
   AHB, diagnostic, scan, ``hclk`` and ``rst_n`` pins sit on the west edge.
@@ -499,6 +509,57 @@ Clocks and resets
   ``scan_en``) gate the fail-log entries, the code stores, the queue entries and
   the wide data registers.
 
+Clock tree
+~~~~~~~~~~
+
+The tree starts at ``clk`` on the notch's west edge. The tree builder clusters
+the top's registers into leaf groups of at most 30 sinks within 60 um and
+gives each clock gate a subtree of its own. Each bank's clock pin has a BUFx12f
+of its own on the band's floor straight above it, and a row-0 bank's pin is
+reached from there by a 0.16 um M7 wire over the row-1 bank.
+
+A bank pin must lead the column registers that it talks to, because the bank's
+own tree delays its registers by 196 to 286 ps at SS and 109 to 153 ps at FF
+(its Liberty view). Hold is judged at FF, and there the lead has a window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound
+     - path
+     - what sets it
+     - lead at FF
+   * - upper
+     - bank return register to column return register
+     - the bank's clock-to-output of 172 ps and the OR gate's 11 ps, against
+       the register's hold, 10 ps of uncertainty, the flow's 15 ps hold
+       margin and the 5% derates on the unshared tree of both ends
+     - at most about 120 ps
+   * - lower
+     - column request register to bank input register
+     - the bank's input hold of up to 88 ps after its pin, 10 ps of
+       uncertainty and the derates, against about 45 ps of clock-to-output
+       and wire
+     - at least about 87 ps
+
+We aim at 100 ps. The tree builder leaves the leads different for every tree:
+84 to 151 ps at FF on revision A and 121 to 147 ps on revision B in the run
+record "Tile: M3 supply straps, repeater rows, the clock tree's structure and
+the layer reserves, through global route". After the tree, BUFx4 delay
+buffers go ahead of a bank's clock buffer until its lead over the mean arrival
+at its column's registers is at most 105 ps. A lead under the window's lower
+bound is not raised.
+
+The port budgets count from the mean arrival at the top's registers (Timing
+budgets, below), so every register on a port path must stay close to that
+mean. Sign-off allows 5% of the period, 50 ps, at every corner. The 5% derates
+cost about 10% of the unshared insertion on every path between the top and a
+bank, so the insertion at SS should stay within about 500 ps, where that cost
+is 5% of the period. The tree of the same run record misses that target: the
+mean arrival at the top's registers is 769 ps at SS on revision A and 868 ps
+on revision B, since the tree builder balances the clock gates' subtrees
+against the free registers with chains of delay buffers.
+
 Test modes
 ----------
 
@@ -577,10 +638,12 @@ Power
   every 10 um on both layers over the whole L. M7 straps (0.544 um, one of
   each rail every 25 um) cross every bank and take its M6 stripes, so a
   bank's current runs at most 5 um along M7 to an M8 strap of its rail. In the
-  band and the west arm the cells' M1 and M2 rails reach narrow M5 straps
-  (0.12 um, a pair every 10.8 um) through single-cut stacks, and M6 straps
-  (0.288 um, a pair every 10.8 um) join those to M7, so no supply shape wider
-  than one signal track stands on M3 or M4. The notch gets no grid.
+  band, the west arm and the repeater rows the cells' M1 and M2 rails reach
+  narrow M3 straps (0.09 um, a pair every 10.8 um), single-cut stacks join
+  those to M6 straps (0.288 um, a pair every 10.8 um) where they cross, and
+  the M6 straps reach M7. No supply shape stands on M4 or M5 but the pads of
+  those stacks, and the request pins on M5 meet no strap. The notch gets no
+  grid.
 - The chip grid feeds the tile through 16 um square via farms on a 50 um pitch
   for each rail. Both rails share the farm rows, which start at y = 29 um,
   with VDD farms from x = 8 um and VSS farms half a pitch east. One row lies at

@@ -250,3 +250,43 @@ flow's own figure on placement estimates.
      - not reached
      - 39,221 cells
      - ``tile_grid.rst``
+   * - tile, M3 supply straps, repeater rows between the bank rows, leaf clusters of 30 sinks and the bank-lead step, layer reserves
+     - tile
+     - global route
+     - -50.0
+     - -98.7
+     - +14.9
+     - 982
+     - not reached
+     - 36,545 cells
+     - ``tile_closure_grt.rst``
+   * - tile revision B, same flow
+     - tile B
+     - global route
+     - -16.8
+     - -16.8
+     - +14.8
+     - 1,463
+     - not reached
+     - 38,014 cells
+     - ``tile_closure_grt.rst``
+   * - tile, bank clock trunk ahead of the tree (not adopted)
+     - tile
+     - global route
+     - -27.6
+     - -29.7
+     - +10.4
+     - 913
+     - not reached
+     - not counted
+     - ``tile_closure_grt.rst``
+   * - tile revision B, bank clock trunk (not adopted)
+     - tile B
+     - global route
+     - -62.2
+     - -3,072.5
+     - -14.9
+     - 1,359
+     - not reached
+     - not counted
+     - ``tile_closure_grt.rst``

@@ -14,9 +14,27 @@ set block [ord::get_db_block]
 # corner, which is set to the fast one, where hold is judged: the top's paths into the banks have
 # setup slack to spare at the slow corner. Dummy loads are left out, because the tree builder
 # finds no layout for the inverter it picks (CTS-0118).
+#
+# The leaf clusters take at most 30 sinks within 60 um, so that a leaf serves one part of the
+# band rather than its whole depth.
+#
+# The repeater rows between the bank rows take no clock buffer: the tree builder put the row-0
+# banks' subtree there, on the way to their pins, which delayed their clock. The rows are
+# blocked and their repeaters held until the tree is legalised.
+set gap_blockage [create_blockage -region {0 100 516 112}]
+set gap_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+  lassign [$inst getLocation] x y
+  if {$y >= [ord::microns_to_dbu 100] && $y < [ord::microns_to_dbu 112]} {
+    $inst setPlacementStatus FIRM
+    lappend gap_cells $inst
+  }
+}
 sta::set_cmd_scene [sta::find_scene fast]
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -root_buf BUFx12f_ASAP7_75t_R
 sta::set_cmd_scene [sta::find_scene slow]
@@ -51,6 +69,10 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 # LEGALISE
 estimate_parasitics -placement
 detailed_placement
+odb::dbBlockage_destroy $gap_blockage
+foreach inst $gap_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # CONSTRAINTS AGAIN
 # The port budgets count from the mean arrival at the registers, which only exists now.
@@ -58,6 +80,71 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/flow/constraints/tile/func.sdc
 estimate_parasitics -placement
 stage_report 4_cts_before_repair
+
+# BANK CLOCK LEAD
+# A bank's pin must lead the registers of its column by about 100 ps at the fast corner, the
+# window that the specification derives (Clock tree): at most about 120 ps for the return path
+# into the column, at least about 87 ps for the request path into the bank. The tree builder
+# leaves leads from 100 to 210 ps, so BUFx4 delay buffers go ahead of each bank's clock buffer
+# until its lead is at most 105 ps. The lead is the mean arrival at the column's registers less
+# the arrival at the bank's pin, both at the fast corner.
+proc fast_arrival {pin} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [$pin vertices] 0]
+  set found [::clock_arrival::at_vertex $vertex rise]
+  return [expr {[dict get $found clk fast] * 1e12}]
+}
+proc column_mean {column} {
+  set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set sum 0.0
+  set count 0
+  dict for {pin corners} $registers {
+    if {[string match u_column$column/* [get_full_name $pin]]} {
+      set sum [expr {$sum + [dict get $corners fast] * 1e12}]
+      incr count
+    }
+  }
+  if {!$count} {
+    utl::error FLW 60 "no register of u_column$column on clk"
+  }
+  return [expr {$sum / $count}]
+}
+set lead_limit 105.0
+set delay_buffers 0
+for {set number 0} {$number < 8} {incr number} {
+  set column [expr {$number % 4}]
+  set steps 0
+  while 1 {
+    set lead [expr {[column_mean $column] - [fast_arrival [get_pins u_bank$number/clk]]}]
+    if {!$steps} {
+      set first_lead $lead
+    }
+    if {$lead <= $lead_limit || $steps >= 8} break
+    set driver_pin [get_pins -of_objects [get_nets -of_objects [get_pins u_bank$number/clk]] -filter "direction == output"]
+    set driver [get_cells -of_objects $driver_pin]
+    lassign [[sta::sta_to_db_inst $driver] getLocation] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins [get_full_name $driver]/A] \
+      -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 0.27}]] \
+      -buffer_name bank_clock_delay_${number}_$steps -net_name bank_clock_delay_${number}_$steps
+    set input_net [get_nets -of_objects [get_pins [get_full_name $driver]/A]]
+    set added [get_cells -of_objects [get_pins -of_objects $input_net -filter "direction == output"]]
+    foreach iterm [[sta::sta_to_db_inst $added] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { $net setSigType CLOCK }
+    }
+    estimate_parasitics -placement
+    incr steps
+    incr delay_buffers
+  }
+  puts [format "bank %d: clock lead at the fast corner %.1f ps from the tree, %.1f ps after %d delay buffers" \
+    $number $first_lead $lead $steps]
+  if {$lead > $lead_limit} {
+    utl::warn FLW 61 "bank $number still leads its column by [format %.1f $lead] ps"
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "bank clock delay buffers: $delay_buffers"
 
 # REPAIR
 # Setup goes first, so that hold repair sees the setup slack it has to keep.

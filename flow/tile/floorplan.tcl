@@ -45,13 +45,29 @@ if {![llength [$block getBlockages]]} {
 }
 
 # ROWS
-# Only the band and the west arm take cells. Their rows start at row 790 (213.3 um), which
+# The band and the west arm take the logic. Their rows start at row 790 (213.3 um), which
 # leaves 1.3 um above the upper bank row to the router that reaches the banks' north pins.
+# The 12 um gap between the bank rows keeps twelve rows for the row-0 banks' output repeaters,
+# 1.52 um above those banks' north pins, with the gap's upper 7.24 um left to the wires that
+# run along it to the column channels.
 set logic_floor 213.3
+set gap_rows {101.52 104.76}
 foreach row [$block getRows] {
-  if {[[$row getBBox] yMin] < [ord::microns_to_dbu $logic_floor]} {
+  set row_y [[$row getBBox] yMin]
+  set in_gap [expr {$row_y >= [ord::microns_to_dbu [lindex $gap_rows 0]]
+    && $row_y < [ord::microns_to_dbu [lindex $gap_rows 1]]}]
+  if {$row_y < [ord::microns_to_dbu $logic_floor] && !$in_gap} {
     odb::dbRow_destroy $row
   }
+}
+set gap_count 0
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] < [ord::microns_to_dbu $logic_floor]} {
+    incr gap_count
+  }
+}
+if {$gap_count != 12} {
+  utl::error FLW 7 "expected 12 repeater rows between the bank rows, found $gap_count"
 }
 
 # The band's top row ends 0.05 um under the notch, whose obstruction keeps every strap off

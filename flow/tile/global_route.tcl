@@ -54,8 +54,15 @@ foreach number {0 1 2 3} {
 # those crossings on M3 over the banks, where there is no track, and its overflow iterations
 # ran past ten minutes without clearing it. CUGR assigns them to M7, and what overflow it leaves
 # is left to the detailed router.
+#
+# The layers keep different reserves. M2 and M3 hold the cells' pin access and keep a quarter.
+# M4 keeps 40%: at a flat quarter the band's west half asked for up to 1.5 times M4's real
+# tracks, with M5 to M7 half used above it, and the detailed router's markers gathered on M4.
+# M5 to M7 keep a tenth, so that the global route moves the band's long wires up.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4 0.4
+set_global_routing_layer_adjustment M5-M7 0.1
 pin_access
 global_route -use_cugr -allow_congestion -verbose
 

@@ -44,14 +44,17 @@ if {[farms_in_outline [dict get $notch_y_by_revision A]] ne [farms_in_outline [d
 }
 
 # TILE GRID
-# The standard cells' rails reach M5 through single-cut stacks on narrow M5 straps, M6 straps
-# join those to the M7 straps, and nothing wider than one signal track stands on M3 or M4.
+# The standard cells' rails reach 0.09 um M3 straps, a VDD and VSS pair every 10.8 um.
+# Single-cut stacks join them to the M6 straps where they cross, and the M6 straps to the M7
+# straps. With the straps on M5, every M2-to-M5 stack put a pad on M3 and M4 at each crossing,
+# where the band's signals run; the stacks now start on M3 and put pads on M4 and M5 only where
+# an M3 strap crosses an M6 strap. The request pins on M5 no longer step past supply shapes.
 # The earlier direct stacks from M2 to the 0.544 um M7 straps walled off M3 to M6 under every
 # strap and held most of the router's shorts.
 define_pdn_grid -name tile -pins {M9}
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid tile -layer M3 -width 0.09 -spacing 0.09 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 11.956 -pitch 25.0 -offset 5.0
 
@@ -69,8 +72,8 @@ dict for {layer offsets} $mesh_offsets {
 }
 
 add_pdn_connect -grid tile -layers {M1 M2}
-add_pdn_connect -grid tile -layers {M2 M5}
-add_pdn_connect -grid tile -layers {M5 M6}
+add_pdn_connect -grid tile -layers {M2 M3}
+add_pdn_connect -grid tile -layers {M3 M6}
 # The deck wants 45 nm between V6 cuts where pdngen leaves 34.
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid tile -layers {M7 M8}
@@ -90,6 +93,34 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# Every rail of the repeater rows between the bank rows must reach an M3 strap.
+set gap_top [ord::microns_to_dbu 112.0]
+set gap_bottom [ord::microns_to_dbu 100.0]
+set m2_via_rows {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} continue
+      set via [$wire getTechVia]
+      if {$via eq "NULL"} { set via [$wire getBlockVia] }
+      if {[[$via getBottomLayer] getName] ne "M2"} continue
+      lassign [$wire getViaXY] via_x via_y
+      if {$via_y >= $gap_bottom && $via_y <= $gap_top} {
+        dict set m2_via_rows $via_y 1
+      }
+    }
+  }
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $gap_top || [$box yMin] < $gap_bottom} continue
+  foreach rail_y [list [$box yMin] [$box yMax]] {
+    if {![dict exists $m2_via_rows $rail_y]} {
+      utl::error FLW 14 "the repeater row rail at y [ord::dbu_to_microns $rail_y] has no via from M2"
+    }
+  }
+}
 
 # The notch takes no grid shape.
 foreach net {VDD VSS} {
