@@ -290,3 +290,23 @@ flow's own figure on placement estimates.
      - not reached
      - not counted
      - ``tile_closure_grt.rst``
+   * - tile, pin clearing before the tree's repair and slew repair after the tree
+     - tile
+     - global route
+     - -41.0
+     - -82.4
+     - +7.5
+     - 834
+     - not reached
+     - not counted
+     - ``tile_closure_grt.rst``
+   * - tile revision B, same flow
+     - tile B
+     - global route
+     - -18.0
+     - -20.3
+     - +9.1
+     - 1,204
+     - not reached
+     - not counted
+     - ``tile_closure_grt.rst``

@@ -9,7 +9,10 @@ nets, and a clock tree whose registers took the clock from 345 to 828 ps at SS
 with up to 6,262 hold buffers. This run changes the standard cells' grid, adds
 repeater rows between the bank rows, frees two BIST units from the west arm,
 gives the clock tree leaf clusters and a bank-lead step, and sets a reserve for
-each routing layer. It judges the result on both revisions at global route.
+each routing layer. It judges the result on both revisions at global route, in two steps: the
+first with the flow of commit ``749e9b8``, the second with two more changes to
+the tree stage (pin clearing before repair, and slew repair after the tree),
+run on the first step's placed databases.
 
 What ran
 --------
@@ -184,7 +187,8 @@ bins (99%). The demand moved from M4 to M6, and the peak fell from 178% to
 
 .. image:: tile_closure_b_grt_congestion.png
 
-Both maps show the same place left: the band's western half, from the notch
+The maps below are of the second step (next section); the first step's looked
+alike. Both show the same place left: the band's western half, from the notch
 corner to about x = 260 um, over the band's whole depth, and a strip along
 the band's floor as far as bank column 3. The band's eastern half and the arm
 stay below 75%. The placement picture (``tile_closure_place.png``) shows the
@@ -336,6 +340,82 @@ sign-off on it" had 111 pins over 320 ps, worst 685 ps, on extracted wires;
 the two figures are of different kinds and are given side by side only as
 the state of each run.
 
+Second step: pin clearing before repair, slew repair after the tree
+--------------------------------------------------------------------
+
+Two causes showed in the first step. The global-route stage cleared the two
+rows under the request pins and the strip beside the return pins with a
+detailed placement after the tree's repair, so the request inputs' buffers
+moved after repair had sized them; and nothing repaired slew between the
+tree's legalisation and routing, where the repeaters' loads in ``u_column0``
+broke the limit. The clearing now happens in the tree stage before repair,
+with its blockages kept until the stage's last legalisation, and
+``repair_design`` runs after the bank-lead step (``flow/tile/cts.tcl``,
+``global_route.tcl``). The tree and global-route stages ran again from the
+first step's placed databases, at seven threads in scratch folders, with the
+scripts of the commit that adds this section. The bank leads came out the same
+to the tenth of a picosecond on both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first step, A
+     - second step, A
+     - first step, B
+     - second step, B
+   * - setup WNS at the tree stage's end (ps)
+     - -24.9
+     - -25.3
+     - -2.1
+     - -2.3
+   * - setup WNS at global route (ps)
+     - -50.0
+     - -41.0
+     - -16.8
+     - -18.0
+   * - setup TNS at global route (ps)
+     - -98.7
+     - -82.4
+     - -16.8
+     - -20.3
+   * - hold WNS at global route (ps)
+     - +14.9
+     - +7.5
+     - +14.8
+     - +9.1
+   * - hold buffers
+     - 3,615
+     - 3,614
+     - 5,045
+     - 5,046
+   * - global-route overflow
+     - 982
+     - 834
+     - 1,463
+     - 1,204
+   * - busiest bin (layer)
+     - 126% (M6)
+     - 122% (M6)
+     - 134% (M6)
+     - 138% (M4, M6)
+   * - bins at 90% or more on M4, M6
+     - 117, 319
+     - 114, 260
+     - 309, 486
+     - 255, 430
+   * - worst slew at the repeaters' loads, SS (ps)
+     - 374.2 (33 over 320)
+     - 318.0 (none over 320)
+     - 309.7
+     - 309.0
+
+Setup reads 15 to 16 ps worse at global route than at the tree stage's end on
+both revisions in the second step, although no cell moves between them now; the
+global-route stage reads the SDC again, which takes the port budgets from the
+register nearest the mean arrival of the final tree. The flow keeps both
+changes.
+
 Checks seen to fail
 -------------------
 
@@ -393,8 +473,9 @@ flow keeps the bank pins on the tree.
 Not done
 --------
 
-- Global route still overflows (982 on A, 1,463 on B), and setup misses by
-  50.0 ps on A and 16.8 ps on B, so neither revision went to detailed routing.
+- Global route still overflows (834 on A, 1,204 on B after the second
+  step), and setup misses by 41.0 ps on A and 18.0 ps on B, so neither
+  revision went to detailed routing.
   No detailed route of a window around the new stacks was run.
 - The tree's insertion (769 ps at SS on A) is over the specification's target
   of about 500 ps, set by the clock gates' balancing chains.
@@ -402,7 +483,5 @@ Not done
   report, which this machine does not have for any database of this grid, so
   the M3 straps' effect on the drop was not computed. The banks' current does
   not pass through them.
-- The slew at the repeaters' loads on A (33 loads over 320 ps on placement
-  estimates) has no repair stage between the tree and routing.
 - Revision B's strip, pins and farms were not compared (``make
   pin-compare``) on this run's databases.

@@ -146,6 +146,40 @@ detailed_placement
 estimate_parasitics -placement
 puts "bank clock delay buffers: $delay_buffers"
 
+# ROOM UNDER THE LINK PINS
+# The request inputs' hold buffers filled the rows under the request pins, and the detailed router
+# found no path from some of those pins down to their buffers (DRT-0255). The two rows under the
+# notch's south edge and a 1 um strip beside its west edge are cleared along the pin groups
+# before repair, and stay blocked through it, so that repair sees the cells where they stay
+# rather than before the global-route stage moves them.
+set groups {req_* {0 -0.54} ret_* {-1.0 0}}
+foreach {pattern grow} $groups {
+  set boxes {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  lassign $grow dx dy
+  set left [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+  set bottom [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+  set right [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+  set top [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+  lappend clearings [odb::dbBlockage_create $block \
+    [expr {$left + min(0, [ord::microns_to_dbu $dx])}] [expr {$bottom + min(0, [ord::microns_to_dbu $dy])}] \
+    $right $top]
+}
+detailed_placement
+
+# SLEW
+# The tree's legalisation moves the row-0 repeaters' loads in the band, and some of their wires
+# then break the slew limit on placement estimates.
+repair_design
+
 # REPAIR
 # Setup goes first, so that hold repair sees the setup slack it has to keep.
 repair_timing -setup -repair_tns 100 -verbose
@@ -160,6 +194,9 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # DETAILED PLACEMENT
 detailed_placement
+foreach clearing $clearings {
+  odb::dbBlockage_destroy $clearing
+}
 optimize_mirroring
 check_placement -verbose
 global_connect

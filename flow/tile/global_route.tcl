@@ -8,37 +8,6 @@ set_dont_use $::env(DONT_USE)
 set reports $::env(BUILD_DIR)/reports
 set block [ord::get_db_block]
 
-# ROOM UNDER THE LINK PINS
-# The request inputs' hold buffers fill the rows under the request pins, and the detailed router
-# found no path from some of those pins down to their buffers (DRT-0255). The two rows under the
-# notch's south edge and a 1 um strip beside its west edge are cleared along the pin groups.
-set groups {req_* {0 -0.54} ret_* {-1.0 0}}
-foreach {pattern grow} $groups {
-  set boxes {}
-  foreach bterm [$block getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-    }
-  }
-  lassign $grow dx dy
-  set left [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
-  set bottom [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
-  set right [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
-  set top [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
-  lappend clearings [odb::dbBlockage_create $block \
-    [expr {$left + min(0, [ord::microns_to_dbu $dx])}] [expr {$bottom + min(0, [ord::microns_to_dbu $dy])}] \
-    $right $top]
-}
-detailed_placement
-foreach clearing $clearings {
-  odb::dbBlockage_destroy $clearing
-}
-check_placement -verbose
-
 # ROW-0 BANK CLOCKS
 # A row-0 bank's clock pin lies 112 um below its buffer on the band's floor, reached on M7 over
 # the row-1 bank. At the default width that wire alone gave the pin about 160 ps of slew at the
