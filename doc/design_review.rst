@@ -74,10 +74,10 @@ review of the plan, worked the same way.
        15 holds the ``hclk`` flops alone.
      - ``make scan-sim`` passes on the final netlists, one clock domain at a
        time: the bank's four ``clk`` chains of 884 flops
-       (``runs/bank_route.rst``), and the tile's 16 chains with the eight
+       (the run record "Bank, placement to GDS"), and the tile's 16 chains with the eight
        bank netlists inside, chains 0 to 14 on ``clk`` (2,399 or 2,654 flops,
        each threading two or three bank chains) and chain 15 on ``hclk``
-       alone (93 flops), in 1,345 s (``runs/tile_eco.rst``). Revision B is
+       alone (93 flops), in 1,345 s (the run record "Tile: post-route repair with four detailed-route iterations, and sign-off on it"). Revision B is
        built through global route only, so its chains have not been
        simulated.
    * - R7
@@ -100,20 +100,20 @@ review of the plan, worked the same way.
      - At the 56 um band, global route of revision A overflowed by 24,788,
        and 1,838 nets crossed the band at x = 110 um where the review counted
        600, because the generator's request bus and the buffering come on
-       top (``runs/tile_route.rst``). At 96.12 um the same cut uses about 55%
+       top (the run record "Tile, first pass past placement"). At 96.12 um the same cut uses about 55%
        of the M4 and M6 tracks. The overflow left (2,815, then 1,837 with
        placement blockages) lies in clusters at the notch corner and in the
-       west arm, not across the band (``runs/tile_frozen_grt.rst``,
-       ``runs/tile_signoff.rst``), and revision A is routed in detail with 52
-       router markers left (``runs/tile_eco.rst``). With the grid of the
+       west arm, not across the band (the run record "Tile on the frozen outline, through global route",
+       the run record "Tile to detailed route and sign-off"), and revision A is routed in detail with 52
+       router markers left (the run record "Tile: post-route repair with four detailed-route iterations, and sign-off on it"). With the grid of the
        second pass revision A overflowed by 974 and revision B by 2,871 at
        global route, M4 taking the demand while M6 had room
-       (``runs/tile_grid.rst``). With the standard cells' straps on M3,
+       (the run record "Tile: a supply grid sized for its current, pins clear of the straps"). With the standard cells' straps on M3,
        repeater rows between the bank rows and a reserve for each layer, A
-       overflows by 982 and B by 1,463 against the new reserves, and the
-       busiest 4 um bin falls from 178% of M4's tracks to 126% of M6's; what
+       overflows by 834 and B by 1,204 against the new reserves, and the
+       busiest 4 um bin falls from 178% of M4's tracks to 122% of M6's; what
        is left lies in the band's western half, from the notch corner to about
-       x = 260 um (``runs/tile_closure_grt.rst``). Revision B has not been
+       x = 260 um (the run record "Tile: M3 supply straps, repeater rows, the clock tree's structure and the layer reserves, through global route"). Revision B has not been
        routed in detail.
    * - R9
      - One source point per bump on a 50 um pitch gives 2.7% drop at the top
@@ -123,18 +123,18 @@ review of the plan, worked the same way.
        with several source points each. The split is 0.75% in the bank and
        2.25% at the top.
      - Open. Sign-off ``ir`` gives the bank 0.37% on each rail
-       (``runs/bank_route.rst``). On the tile it loads each bank at one node
+       (the run record "Bank, placement to GDS"). On the tile it loads each bank at one node
        and reads VDD 5.77% and VSS 7.18%, a figure that stands for no place on
        the grid. ``make tile-ir``, with each bank's current at the vias on its
        M6 supply pins, reads VDD 4.01% and VSS 15.35% on the final database
-       (``runs/tile_ir.rst``). The grid is now sized in the floorplan stage,
+       (the run record "Tile: static IR drop with the banks' current at their M6 pins"). The grid is now sized in the floorplan stage,
        with a 1.6 um M8 and M9 strap of each rail every 10 um and the farms
        kept alike in both revisions, and on its placed database the check
        reads VDD 0.915% and VSS 1.600% (sums 1.283% and 1.974%). That grid has
-       not been routed or signed off yet (``runs/tile_grid.rst``). The
+       not been routed or signed off yet (the run record "Tile: a supply grid sized for its current, pins clear of the straps"). The
        current flow takes the standard cells' rails to M3 straps in place of
        M5 straps and keeps the mesh and the farms; the check has not been run
-       on it (``runs/tile_closure_grt.rst``).
+       on it (the run record "Tile: M3 supply straps, repeater rows, the clock tree's structure and the layer reserves, through global route").
    * - R10
      - A partial write to bank 0, one to bank 1 and a read to bank 2 on
        consecutive cycles were taken to return the read after 10 cycles.

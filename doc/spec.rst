@@ -47,16 +47,16 @@ the synthesis report counts as cells). That is the planned size from here on,
 30,509 under the estimate and well inside the locked ceilings of 44,000 a bank
 and 36,000 at the top. The design is neither padded nor cut to meet a count.
 
-- The bank is 4,764 cells under its 22,000 (``runs/bank_route.rst``). The
+- The bank is 4,764 cells under its 22,000 (the run record "Bank, placement to GDS"). The
   first synthesis at depth 4 gave 14,839, about 5,200 under the estimate of
   20,000, and each log entry adds about 1,200 cells
-  (``runs/bank_place.rst``), so even the deepest log leaves the bank short.
+  (the run record "Bank placement at FAIL_LOG_DEPTH 6"), so even the deepest log leaves the bank short.
   The bank is synthesised flat and its report has no count by unit, so which
   of its units came out smaller is not known. Of its 3,536 flops, 1,776 hold
   the six log entries (a 288-bit mask and an 8-bit row each).
 - The top is 7,603 cells over its 18,000. Its synthesis keeps the hierarchy,
   and the table compares each unit with its estimate, from the report of the
-  synthesis that the sign-off run of ``runs/tile_eco.rst`` reads. Each count
+  synthesis that the sign-off run of the run record "Tile: post-route repair with four detailed-route iterations, and sign-off on it" reads. Each count
   includes the unit's clock gates and synchronisers.
 
 .. list-table::
@@ -392,9 +392,9 @@ a reason from a report, a review or a failing test.
 
 The outline follows from the bank's measured size and the band's measured
 wiring. The routed bank is 120 x 100 um at 53.4% utilization with no router
-marker (``runs/bank_route.rst``), so the column pitch of 131.904 um and the bank rows
+marker (the run record "Bank, placement to GDS"), so the column pitch of 131.904 um and the bank rows
 stay as above. Global routing of revision A at a 56 um band overflowed at the
-notch corner (``runs/tile_route.rst``). A cut across the band at x = 110 um is
+notch corner (the run record "Tile, first pass past placement"). A cut across the band at x = 110 um is
 crossed by 1,838 nets on M4 and M6, against about 27 usable tracks per um of
 band depth (R8 in the design review), so 68 um of band would be full. With
 10% over the measured demand, the band must keep 75 um after revision B's
@@ -432,11 +432,11 @@ strip. The frozen outline therefore deepens the band and keeps the notch.
      - unchanged
 
 Banks, channels and the west arm's width are unchanged. The first pass of the
-tile (``runs/tile_route.rst``) used the earlier outline with a 56 um band. The
+tile (the run record "Tile, first pass past placement") used the earlier outline with a 56 um band. The
 flow now draws the frozen outline, and global route on it overflowed by 3,992
 against 24,788, with what is left in dense clusters of cells rather than
 across the band. With every pin on its layer's tracks and a lower placement
-density it overflowed by 2,815 (``runs/tile_frozen_grt.rst``).
+density it overflowed by 2,815 (the run record "Tile on the frozen outline, through global route").
 
 Changes after the freeze
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -451,8 +451,8 @@ Changes after the freeze
        stores take an enable without it. Outputs and registers are unchanged
        (an equivalence run of the old and new module in Yosys proves every
        output and register equal).
-     - Timing reports of the frozen outline (``runs/tile_frozen_grt.rst``
-       and the placement of ``runs/tile_signoff.rst``): ``req_valid`` and
+     - Timing reports of the frozen outline (the run record "Tile on the frozen outline, through global route"
+       and the placement of the run record "Tile to detailed route and sign-off"): ``req_valid`` and
        the queue's ``queue_empty`` reached the code stores' clock-gate
        enables in the west arm, 887 ps of a 1,000 ps cycle before the
        tree, because the refusal was shared by every write enable.
@@ -661,8 +661,8 @@ IR-drop budget of the tile grid
 
 Sign-off takes power and IR drop at its power corner, TT at 0.7 V, so the
 budget is a share of 0.7 V. On the march run a bank draws 34.44 mW
-(``runs/bank_route.rst``) and the tile 283.3 mW, 7.76 mW of it in the top's
-own cells (``runs/tile_eco.rst``, ``runs/tile_ir.rst``).
+(the run record "Bank, placement to GDS") and the tile 283.3 mW, 7.76 mW of it in the top's
+own cells (the run record "Tile: post-route repair with four detailed-route iterations, and sign-off on it", the run record "Tile: static IR drop with the banks' current at their M6 pins").
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Bank: outputs built for the top's route (not adopted)
 ====================================================
 
-The repaired tile (``runs/tile_eco.rst``) broke the slew limit on 111 pins,
+The repaired tile (the run record "Tile: post-route repair with four detailed-route iterations, and sign-off on it") broke the slew limit on 111 pins,
 all on the row-0 banks' return nets, which run about 110 um up the channels
 to the band. The bank's SDC loaded every output with 4 fF, so its output
 drivers were sized for no wire. This run rebuilt the bank with the load that
@@ -73,7 +73,7 @@ register included, took the worst to -3.6 ps but left a hold path at FF at
    :header-rows: 1
 
    * - figure (flow's own report)
-     - bank of ``runs/bank_route.rst``
+     - bank of the run record "Bank, placement to GDS"
      - outputs at 50 fF
      - with SLVT enable paths
    * - setup at SS (ps)

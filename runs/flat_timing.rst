@@ -5,9 +5,9 @@ Flat timing: port budgets against the top's clock arrival
 netlists in ``sta``, reads both levels' SPEF and times setup at SS and hold
 at FF in both modes. Every run below reads the same databases: the tile's
 final database from the flow of commit ``e71854b`` with its full sign-off run
-(``build/signoff/tile``, ``runs/tile_eco.rst``) and the bank's sign-off run
-(``build/signoff/bank``, ``runs/bank_route.rst``). The run before the fix is
-the one recorded in ``runs/tile_eco.rst``.
+(``build/signoff/tile``, the run record "Tile: post-route repair with four detailed-route iterations, and sign-off on it") and the bank's sign-off run
+(``build/signoff/bank``, the run record "Bank, placement to GDS"). The run before the fix is
+the one recorded in the run record "Tile: post-route repair with four detailed-route iterations, and sign-off on it".
 
 Cause
 -----

@@ -18,12 +18,12 @@ outside CI. We ran it on revision A, pinned to one core
      - source
    * - tile netlist
      - ``build/tile/6_final.v`` (39,192 cells, ``u_bank0`` to ``u_bank7``)
-     - the repaired tile of ``runs/tile_eco.rst``, final stage and views by
+     - the repaired tile of the run record "Tile: post-route repair with four detailed-route iterations, and sign-off on it", final stage and views by
        the flow of commit ``e71854b``
    * - bank netlist
      - ``build/bank/views/sb_bank.v`` (21,577 cells, 4 ``fakeram_256x64`` and
        1 ``fakeram7_256x32``)
-     - the signed-off bank of ``runs/bank_route.rst``, built from the sources
+     - the signed-off bank of the run record "Bank, placement to GDS", built from the sources
        of commit ``6a80b6f``. The view is a copy of ``build/bank/6_final.v``,
        equal byte for byte
    * - cells
@@ -119,7 +119,7 @@ From ``make gate-tests``::
 The whole check took 12,008 s (3 hours 20 minutes), and the model runs at
 about four ``clk`` cycles a second. The machine's load stood near 19 on its
 15 cores through these runs, so the wall times include waits for the core.
-The RTL figures are the sign-off bench's (``runs/function.rst``).
+The RTL figures are the sign-off bench's (the run record "Bench, coverage and mutants on the full-size RTL").
 
 A bad netlist
 -------------

@@ -1,9 +1,9 @@
 Tile: post-route repair with four detailed-route iterations, and sign-off on it
 ==============================================================================
 
-This run starts from run 2's routed database (``runs/tile_signoff.rst``,
+This run starts from run 2's routed database (the run record "Tile to detailed route and sign-off",
 flow of commit ``adf8d58``), which the build folder still held. The BIST
-spread of ``runs/tile_repair.rst`` is taken out of the placement stage again:
+spread of the run record "Tile: post-route repair, the BIST over the whole arm, and the full sign-off run" is taken out of the placement stage again:
 through two detailed-route iterations it left 1,202 violations against run
 2's 1,217, so no gain was shown, and every routed figure comes from run 2's
 placement. The flow now reproduces that placement.
@@ -103,7 +103,7 @@ netlist) were built from the repaired database
    :header-rows: 1
 
    * - check
-     - run 2 (``runs/tile_repair.rst``)
+     - run 2 (the run record "Tile: post-route repair, the BIST over the whole arm, and the full sign-off run")
      - this run
    * - slack
      - hold -5.6 ps at FF, 6 endpoints
@@ -143,7 +143,7 @@ IR drop with the banks' current at their supply pins
 (VDD 4.011%, VSS 15.346% at the row-0 banks' lowest stripes), since the grid
 is the same. The grid stage (``make -f flow/Makefile tile-grid``) adds M8 and
 M9 straps to this routed database, and the check then reads VDD 1.44% and VSS
-2.76%; its trials are in ``runs/tile_ir.rst``. Fill, views and sign-off have
+2.76%; its trials are in the run record "Tile: static IR drop with the banks' current at their M6 pins". Fill, views and sign-off have
 not been run on the grid stage's database.
 
 Own checks on this run

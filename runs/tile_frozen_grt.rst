@@ -4,7 +4,7 @@ Tile on the frozen outline, through global route
 This run tested the frozen outline (specification, RTL freeze and outline):
 box 516 x 428.62 um, notch y 308.12 to 428.62, band 96.12 um deep, the BIST
 region and the return pins moved up by 40.12 um with it. Everything else was
-as in the first pass (``runs/tile_route.rst``): the same synthesised netlist,
+as in the first pass (the run record "Tile, first pass past placement"): the same synthesised netlist,
 the bank's routed views, floorplan, grid, placement, scan stitching, clock
 tree and global route on four threads. The scripts were the flow's, changed
 only in the outline figures, and those changes are now in ``flow/tile/``

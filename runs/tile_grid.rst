@@ -1,7 +1,7 @@
 Tile: a supply grid sized for its current, pins clear of the straps
 ===================================================================
 
-The repaired tile of ``runs/tile_eco.rst`` left four misses whose cause lay in
+The repaired tile of the run record "Tile: post-route repair with four detailed-route iterations, and sign-off on it" left four misses whose cause lay in
 the floorplan rather than in routing effort: the grid's drop (VDD 4.01%, VSS
 15.35% in ``make tile-ir``), M3 shorts at the supply via stacks, DRC markers
 where two request pins met the ends of M7 straps, and slew on the row-0 banks'
@@ -9,10 +9,10 @@ return nets. This run changes the grid, the pins and the
 placement, and judges the result on both revisions at placement and global
 route, and on revision A at the first detailed-route iteration. The stages
 ran by hand in scratch folders from the committed scripts, four to six
-threads a stage, with the bank's signed-off views (``runs/bank_route.rst``).
+threads a stage, with the bank's signed-off views (the run record "Bank, placement to GDS").
 The first pass ran the grid and pins of commit ``f4348ae``, the second the
 flow of the commit that adds this record. The bank's own attempt on the
-return nets' slew is in ``runs/bank_outputs.rst``.
+return nets' slew is in the run record "Bank: outputs built for the top's route (not adopted)".
 
 Grid
 ----
@@ -51,7 +51,7 @@ VSS farm.
      - VDD worst
      - VSS worst bank landing
      - VSS worst cell
-   * - first grid (``runs/tile_ir.rst``, routed database)
+   * - first grid (the run record "Tile: static IR drop with the banks' current at their M6 pins", routed database)
      - 4.011%
      - 15.346%
      - 1.637%
@@ -264,6 +264,6 @@ Not done
 - The own IR check ran on placed databases with placement parasitics and the
   powers of the earlier sign-off runs, not on a routed tile. Sign-off's IR item
   has not run on the new grid.
-- The final database in ``build/tile`` is still the one of ``runs/tile_eco.rst``,
+- The final database in ``build/tile`` is still the one of the run record "Tile: post-route repair with four detailed-route iterations, and sign-off on it",
   built with the first grid, so every sign-off figure of the tile in the
   README comes from there.

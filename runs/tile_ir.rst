@@ -5,7 +5,7 @@ The sign-off command's IR check loads each bank as one node, so its tile
 figure (VDD 5.77%, VSS 7.18%) stands for no place on the grid. ``make
 tile-ir`` stands in for it. We ran it on the routed database of run 2
 (``build/tile/6_final.odb``, the first route) with the bank's and the tile's
-sign-off reports of ``runs/tile_repair.rst``.
+sign-off reports of the run record "Tile: post-route repair, the BIST over the whole arm, and the full sign-off run".
 
 How the check works
 -------------------
@@ -85,7 +85,7 @@ A denser M8 and M9 mesh
 
 M8 and M9 carry no signal, so straps can be added to the routed database
 without moving a wire below them. Three trials on the repaired database
-(``runs/tile_eco.rst``) each added straps with ``pdngen`` between the old
+(the run record "Tile: post-route repair with four detailed-route iterations, and sign-off on it") each added straps with ``pdngen`` between the old
 pairs, so that every rail meets M8 (and in the last two M9) at most 12.5 um
 apart: VDD at 8.5, 37.5 and 50 um and VSS at 4, 14.75, 25 and 33.5 um in each
 50 um period, next to the old pairs at 21 and 29 um (VDD) and 46 and 54 um

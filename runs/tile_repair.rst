@@ -1,7 +1,7 @@
 Tile: post-route repair, the BIST over the whole arm, and the full sign-off run
 ==============================================================================
 
-These runs start from run 2 of the previous record (runs/tile_signoff.rst):
+These runs start from run 2 of the previous record (the run record "Tile to detailed route and sign-off"):
 its routed database (two detailed-route iterations, 1,217 router violations)
 and its views, built by the flow of commit ``adf8d58``. The machine kept its
 build folder this time, so nothing was rebuilt.

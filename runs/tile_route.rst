@@ -2,7 +2,7 @@ Tile, first pass past placement
 ===============================
 
 The top was taken from synthesis through placement, scan stitching, the clock
-tree and global route with the bank's routed views (``runs/bank_route.rst``),
+tree and global route with the bank's routed views (the run record "Bank, placement to GDS"),
 on the outline of the first pass (516 x 388.5 um, band y 212 to 268). Detailed
 routing was started twice and stopped both times. The tile has no routed
 database, GDS or full sign-off run from this pass.

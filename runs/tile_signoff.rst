@@ -2,7 +2,7 @@ Tile to detailed route and sign-off
 ===================================
 
 These runs took the tile from the frozen outline's global route
-(``runs/tile_frozen_grt.rst``) through detailed routing to a full sign-off
+(the run record "Tile on the frozen outline, through global route") through detailed routing to a full sign-off
 run. The machine's build folder was empty at the start, so the bank was first
 rebuilt from its committed sources at six threads. It came out with the same
 figures as before (setup +2.5 ps, hold +5.3 ps, 21,577 placed cells, 53.4%)

@@ -25,43 +25,49 @@ register equal (specification, changes after the freeze). Figures come from
 the run named in each row. The bank is signed off (SIGNOFF PASS, rebuilt from
 the sources of commit `6a80b6f` with the same figures as before). The tile is
 placed and routed by the flow of commit `adf8d58` (run 2,
-`runs/tile_signoff.rst`), then repaired after routing and routed again with
+the run record "Tile to detailed route and sign-off"), then repaired after routing and routed again with
 four detailed-route iterations (`make -f flow/Makefile tile-eco`, 57 router
 markers left), and fill and views are built from that database by the flow
 of commit `e71854b`. The flow has changed since (a grid sized for its
 current, pins clear of the straps, a wider spread of the band's logic), and
 the changed flow of commit `c0f7e35` has been taken to global route on both
 revisions and to the first detailed-route iteration on revision A (second
-pass of `runs/tile_grid.rst`); every figure of that flow below says so. Flat
+pass of the run record "Tile: a supply grid sized for its current, pins clear of the straps"). The flow of commit `85dfc4d` (standard
+cells' straps on M3, repeater rows between the bank rows, leaf clusters and
+a bank-lead step in the clock tree, pin clearing before the tree's repair, a
+reserve per routing layer) has been taken to global route on both revisions,
+on the bank rebuilt from the sources of `749e9b8`, which again gives SIGNOFF
+PASS with the same figures
+(the run record "Tile: M3 supply straps, repeater rows, the clock tree's structure and the layer reserves, through global route"); every figure of those flows below says so. Flat
 timing and the gate-level tests ran on the final databases of `e71854b`
-(`runs/flat_timing.rst`, `runs/gate_tests.rst`). The tile's sign-off figures come from one full
+(the run record "Flat timing: port budgets against the top's clock arrival", the run record "Gate-level test sequences on the final netlists"). The tile's sign-off figures come from one full
 `signoff run signoff/tile.toml --record` on it,
-every check in both modes (`runs/tile_eco.rst`): timing (setup, hold, SDC,
+every check in both modes (the run record "Tile: post-route repair with four detailed-route iterations, and sign-off on it"): timing (setup, hold, SDC,
 corners, clocks, crossings) and every function, logic, grid, macro,
 placement and power check pass, and routing, DRC, LVS, IR drop and
 electrical stay open with their figures. The run ends SIGNOFF OPEN.
 
 | target | requirement | measured | where |
 |---|---|---|---|
-| core clock, bank | 1.0 GHz, SS | setup +2.5 ps, hold +5.3 ps (FF), extracted | `runs/bank_route.rst` |
-| core clock, tile | 1.0 GHz, SS | met in both modes on sign-off's extraction (slack check 36 of 36); the flow's own report reads setup +15.7 ps at SS and hold +4.1 ps at FF | `runs/tile_eco.rst` |
-| fabric clock | 500 MHz | met at placement, crossings over 600 ps inside their 1 ns bound | `runs/tile_place.rst` |
-| flat timing across both levels | setup and hold met | met: func setup +14.1 ps at SS, hold +2.2 ps at FF (both inside the banks), port paths +23.6 ps and +11.6 ps, shift setup +427.3 ps, with the port budgets counted from the top's registers as in sign-off | `runs/flat_timing.rst` |
+| core clock, bank | 1.0 GHz, SS | setup +2.5 ps, hold +5.3 ps (FF), extracted | the run record "Bank, placement to GDS" |
+| core clock, tile | 1.0 GHz, SS | met in both modes on sign-off's extraction (slack check 36 of 36); the flow's own report reads setup +15.7 ps at SS and hold +4.1 ps at FF | the run record "Tile: post-route repair with four detailed-route iterations, and sign-off on it" |
+| fabric clock | 500 MHz | met at placement, crossings over 600 ps inside their 1 ns bound | the run record "Tile placement, revision A" |
+| flat timing across both levels | setup and hold met | met: func setup +14.1 ps at SS, hold +2.2 ps at FF (both inside the banks), port paths +23.6 ps and +11.6 ps, shift setup +427.3 ps, with the port budgets counted from the top's registers as in sign-off | the run record "Flat timing: port budgets against the top's clock arrival" |
 | ten-pass March C- | at most 2,700 cycles | 2,567 | bench `+test=march` |
 | link throughput | at least 995 accesses per 1,000 cycles | 1,000 | bench `+test=stream` |
 | read latency | at most 9 cycles | 8, checked on every read | bench, all runs; `make targets` |
-| array and functional tests on the signed-off netlists | pass | every bench run (march and func among them, four start states each) passes on the bank's routed netlist and on the tile's routed netlist with the banks as RTL, in sign-off's gate simulation | `runs/tile_signoff.rst` |
-| cells per bank | about 22,000 (ceiling 44,000) | 17,236 standard cells synthesised at `FAIL_LOG_DEPTH` 6 (17,241 with the five SRAMs), 21,577 placed after the tree and repair | `runs/bank_route.rst` |
-| top's own cells | about 18,000 (ceiling 36,000) | 25,603 synthesised, 38,888 after the tree and hold repair | `runs/tile_signoff.rst` |
+| array and functional tests on the signed-off netlists | pass | every bench run (march and func among them, four start states each) passes on the bank's routed netlist and on the tile's routed netlist with the banks as RTL, in sign-off's gate simulation | the run record "Tile to detailed route and sign-off" |
+| cells per bank | about 22,000 (ceiling 44,000) | 17,236 standard cells synthesised at `FAIL_LOG_DEPTH` 6 (17,241 with the five SRAMs), 21,577 placed after the tree and repair | the run record "Bank, placement to GDS" |
+| top's own cells | about 18,000 (ceiling 36,000) | 25,603 synthesised, 38,888 after the tree and hold repair | the run record "Tile to detailed route and sign-off" |
 | all cells | about 194,000 | 163,491 standard cells synthesised (8 x 17,236 + 25,603), 163,531 with the 40 SRAMs; the specification (Capacity, cell count) gives why | run records |
-| bank utilization | 54% | 53.4% routed | `runs/bank_route.rst` |
+| bank utilization | 54% | 53.4% routed | the run record "Bank, placement to GDS" |
 | channels between banks | at most 12 um | 11.904 um between columns, 12 um between rows | `flow/tile/floorplan.tcl` |
-| routing layers | bank M1 to M6, top M1 to M7, power M8 and M9 | bank M2 to M6 signal, M6 supply pins; top M2 to M7 signal, M8 and M9 grid | `runs/bank_route.rst`, `runs/tile_signoff.rst` |
+| routing layers | bank M1 to M6, top M1 to M7, power M8 and M9 | bank M2 to M6 signal, M6 supply pins; top M2 to M7 signal, M8 and M9 grid | the run record "Bank, placement to GDS", the run record "Tile to detailed route and sign-off" |
 | SLVT share | at most 25% | bank 8.8% routed, tile 9.2% routed | run records |
-| clock skew and insertion, bank | none stated | skew 57.6 ps, mean insertion 263 ps at SS | `runs/bank_route.rst` |
-| clock skew and insertion, tile | none stated | skew 104.9 ps, insertion 679.7 ps at SS, from sign-off's report | `make targets`, `runs/tile_eco.rst` |
-| static IR drop | at most 3% per rail, bank and top together | bank 0.37% and 0.37% (of its 0.75% share); top, with each bank's current at the vias on its supply pins (`make tile-ir`): VDD 4.01%, VSS 15.35% on the final database (sums 4.38% and 15.72%); the current flow's grid, on its placed database only: VDD 0.915%, VSS 1.600% (sums 1.283% and 1.974%); sign-off's own figure on the final database (5.77%, 7.18%) is taken at one node per bank | `runs/tile_ir.rst`, `runs/tile_grid.rst` |
-| DRC, LVS | no class of error beyond a stock block's | bank clean; top: 34 DRC markers in 6 rules on the fifth of its windows that sign-off checks, all at two request pins; 52 router markers and 15 net shorts; LVS 2 shorts (each a rail to signal nets) | `runs/tile_eco.rst` |
+| clock skew and insertion, bank | none stated | skew 57.6 ps, mean insertion 263 ps at SS | the run record "Bank, placement to GDS" |
+| clock skew and insertion, tile | none stated | skew 104.9 ps, insertion 679.7 ps at SS, from sign-off's report | `make targets`, the run record "Tile: post-route repair with four detailed-route iterations, and sign-off on it" |
+| static IR drop | at most 3% per rail, bank and top together | bank 0.37% and 0.37% (of its 0.75% share); top, with each bank's current at the vias on its supply pins (`make tile-ir`): VDD 4.01%, VSS 15.35% on the final database (sums 4.38% and 15.72%); the current flow's grid, on its placed database only: VDD 0.915%, VSS 1.600% (sums 1.283% and 1.974%); sign-off's own figure on the final database (5.77%, 7.18%) is taken at one node per bank | the run record "Tile: static IR drop with the banks' current at their M6 pins", the run record "Tile: a supply grid sized for its current, pins clear of the straps" |
+| DRC, LVS | no class of error beyond a stock block's | bank clean; top: 34 DRC markers in 6 rules on the fifth of its windows that sign-off checks, all at two request pins; 52 router markers and 15 net shorts; LVS 2 shorts (each a rail to signal nets) | the run record "Tile: post-route repair with four detailed-route iterations, and sign-off on it" |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (tile); 27 of 30, 95% in control (bank) | `signoff run --only mutants` |
 | coverage | 90% lines and branches | 99.2% lines, 98.8% branches | `signoff run --only coverage` |
 
@@ -79,12 +85,12 @@ Closed:
   (LEF, Liberty at three corners each written alone, netlist, GDS), and
   `signoff run signoff/bank.toml`, rebuilt from the sources of commit
   `6a80b6f`, gives SIGNOFF PASS, every check in both modes
-  (`runs/bank_route.rst`).
+  (the run record "Bank, placement to GDS").
 - The tile is placed and routed, repaired after routing and routed again
   (`make -f flow/Makefile tile-eco`), and has its GDS and views (LEF
   abstract, Liberty at SS, TT and FF each written alone, netlist, GDS) from
   that database. One full `signoff run signoff/tile.toml` in both modes ends
-  SIGNOFF OPEN (`runs/tile_eco.rst`). These checks pass on it: slack (setup
+  SIGNOFF OPEN (the run record "Tile: post-route repair with four detailed-route iterations, and sign-off on it"). These checks pass on it: slack (setup
   +15.7 ps at SS, hold +4.1 ps at FF), bench, coverage, mutants, gate
   simulation of every bench run on the routed netlist, size, design,
   structure, crossings, equivalence with the synthesised netlist and the RTL
@@ -105,12 +111,12 @@ Closed:
   outline is a locked goal of both levels, and `signoff lock` passes.
 - Flat timing across both levels passes on the repaired tile, with the port
   budgets counted from the top's own registers as in the tile's sign-off
-  (`runs/flat_timing.rst`).
+  (the run record "Flat timing: port budgets against the top's clock arrival").
 - `make handoff` builds the hand-off views of the bank and of revision A from
   their final databases, and fails for revision B, which has none yet.
 - Revision B is a switch of the same flow (`make tile-b`) with its own
   sign-off configuration; it has been built through global route
-  (`runs/tile_repair.rst`), and the pin comparison passes on floorplan-stage
+  (the run record "Tile: post-route repair, the BIST over the whole arm, and the full sign-off run"), and the pin comparison passes on floorplan-stage
   abstracts of both revisions.
 
 Open (each stands in `signoff/pending` with its figure):
@@ -122,15 +128,21 @@ Open (each stands in `signoff/pending` with its figure):
   under the M7 straps), LVS 2 shorts, and the DRC deck 34 markers, all at two
   request pins on the notch's south edge, where the pin row crosses the ends
   of the M7 straps at x 117.5 and 142.5 um.
-- 111 pins break the 320 ps slew limit at SS (worst 685 ps), on the row-0
-  banks' return nets, which run about 110 um up the channels between the
-  row-1 banks. The channels hold no rows, so the repair can buffer them only
-  where they leave the channel.
-- Global route overflows in the band: 1,837 on the final database, 974 with
-  the current flow (2,871 on revision B). M4 holds the demand (up to 1.78
-  times its tracks) while M6 has room, and the BIST fills the lower third of
-  the west arm. Revision B's widened spread costs 43 ps of setup on
-  `req_valid` into the request register's clock gate.
+- 111 pins break the 320 ps slew limit at SS (worst 685 ps) on the final
+  database, on the row-0 banks' return nets, which run about 110 um up the
+  channels between the row-1 banks. The flow of `85dfc4d` puts a BUFx6f
+  above each loaded row-0 bank output in twelve rows between the bank rows;
+  on placement estimates at global route the worst slew at those repeaters'
+  loads is 318.0 ps on revision A and 309.0 ps on B, none over 320 ps. Not
+  yet routed.
+- Global route overflows in the band: 1,837 on the final database; with the
+  flow of `85dfc4d` 834 on revision A and 1,204 on B, against reserves of 40%
+  on M4 and 10% on M5 to M7. The busiest 4 um bin is 122% of M6's tracks on A
+  (178% of M4's with the flow of `c0f7e35`), all in the band's western half.
+  Setup at global route misses by 41.0 ps on A and 18.0 ps on B, on
+  `req_valid` into the request register's clock gate, which takes its clock
+  355 ps before the mean arrival. Neither revision of this flow has been
+  routed in detail.
 - IR drop. The sign-off command hangs each bank's 34.44 mW on one node at the
   bank's centre (item marked `tool:`, 5.77% and 7.18% there). The own check
   `make tile-ir` stands in, with each bank's current drawn at the vias on its
@@ -142,16 +154,26 @@ Open (each stands in `signoff/pending` with its figure):
   `make targets` still sums sign-off's own figure and fails. The sign-off
   farm points (`signoff/tile.farms.toml`) follow the new lattice, which the
   final database of `e71854b` does not have.
-- The tile's clock tree: skew 104.9 ps and insertion 679.7 ps at SS
-  (`make targets`), with the top's registers spread widely.
+- The tile's clock tree: skew 104.9 ps and insertion 679.7 ps at SS on the
+  final database (`make targets`). With the tree of `749e9b8`, which
+  `85dfc4d` leaves as it was, the top's registers take the clock from 653 to
+  837 ps at SS on revision A (a spread of 185 ps, against 483 ps before), but the mean, 769 ps
+  (868 ps on B), is over the specification's target of about 500 ps: the
+  tree builder balances the clock gates' subtrees with chains of delay
+  buffers. Hold repair adds 3,614 buffers on A and 5,046 on B, most of them
+  inside the request queue and on the request inputs. A trunk for the bank
+  clocks ahead of the tree was tried and not adopted.
 - The return nets' slew: building the bank's outputs for the measured 50 fF
   broke the bank's own setup at its fail-log clock gates and was not adopted
-  (`runs/bank_outputs.rst`). Repeater rows in the channels at the top, or a
-  later clock for those gates in the bank, remain to be tried.
-- Revision B is built through global route only (overflow 2,871, setup
-  -43.0 ps with the current flow), and the pin comparison has not run on
-  final views. On grid-stage abstracts of the current flow it passes for
-  every pin.
+  (the run record "Bank: outputs built for the top's route (not adopted)"); the repeater rows above are the top's answer,
+  not yet routed.
+- Revision B is built through global route only (overflow 1,204, setup
+  -18.0 ps with the flow of `85dfc4d`), and the pin comparison has not run on
+  final views. On grid-stage abstracts of the flow of `c0f7e35` it passed
+  for every pin; it has not been run on the current flow.
+- The own IR check has not been run on the grid of `85dfc4d`, whose
+  standard cells' straps moved from M5 to M3: it needs a tile sign-off report
+  with the powers, which no database of that grid has yet.
 - The top's own cell count, 25,603, is above the estimate of 18,000 (and
   under the ceiling). The request queue and the code stores take most of it.
 - Two weaknesses of the bench. At the specified clocks a START written over
@@ -207,7 +229,7 @@ must show the stream after exactly the length in the level's
 only QN. The cells are the kit's Verilog models, whose RVT bodies stand in for
 the L and SL cells, and the SRAMs are empty shells. On the bank's final netlist all 4 chains pass in
 54 s. On the tile's final netlist, with the bank's final netlist in all eight
-places, all 16 chains pass in 1,305 s (`runs/tile_signoff.rst`).
+places, all 16 chains pass in 1,305 s (the run record "Tile to detailed route and sign-off").
 
 `make gate-tests` (outside CI, hours) runs the bench's `+test=march`,
 `+test=func` and `+test=stream` on a revision's final tile netlist with the
@@ -215,7 +237,7 @@ bank's final netlist in all eight places, in Verilator with the kit's cell
 models and run-time copies of the kit's SRAM models with the write
 corrected. On revision A's final netlist all three pass (march 2,567 cycles,
 stream 1,000 accesses per 1,000 cycles), after a 76-minute build and 124
-minutes of runs (`runs/gate_tests.rst`). With `ret_data[5]` tied low in a
+minutes of runs (the run record "Gate-level test sequences on the final netlists"). With `ret_data[5]` tied low in a
 copy of the tile netlist, the stream run fails from edge 573.
 
 `make xsim` simulates the RTL with the kit's SRAM models, whose contents start
@@ -241,7 +263,7 @@ the tile's sign-off run reads, because the kit's own views carry a condition
 on the gate's enabled arc that stops `clk` at every gate in shift mode. On
 the repaired tile every session passes (func setup +14.1 ps at SS, hold
 +2.2 ps at FF, port paths +23.6 ps and +11.6 ps), in 50 minutes with two
-sessions side by side (`runs/flat_timing.rst`).
+sessions side by side (the run record "Flat timing: port budgets against the top's clock arrival").
 
 `make targets` reads the databases and both levels' sign-off reports and holds
 them to the targets that `signoff` does not judge: bank utilization (54%
@@ -261,7 +283,7 @@ Every node must reach a supply, each node's unbalanced current over its own
 conductance must stay under 1 uV, and the standard cells alone must agree
 with PSM's own solution within 1%. The worst drop per rail is held to the
 tile's 2.25% and, with the bank's figure, to 3%. It takes about 17 minutes
-(`runs/tile_ir.rst`, `runs/tile_grid.rst`).
+(the run record "Tile: static IR drop with the banks' current at their M6 pins", the run record "Tile: a supply grid sized for its current, pins clear of the straps").
 
 `make pin-compare` reads both revisions' LEF abstracts and final GDS. The pin
 sets must be equal, every request pin (the notch's south edge) must have moved
