@@ -310,3 +310,23 @@ flow's own figure on placement estimates.
      - not reached
      - not counted
      - ``tile_closure_grt.rst``
+   * - tile, the band's blockage from x = 60 um (not adopted; hold repair stopped early)
+     - tile
+     - global route
+     - +1.9
+     - 0.0
+     - -28.6
+     - 675
+     - not reached
+     - not counted
+     - ``tile_closure_grt.rst``
+   * - tile revision B, the band's blockage from x = 60 um (not adopted)
+     - tile B
+     - global route
+     - -31.2
+     - -72.8
+     - +9.9
+     - 1,120
+     - not reached
+     - not counted
+     - ``tile_closure_grt.rst``

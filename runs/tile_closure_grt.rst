@@ -470,6 +470,62 @@ insertion did not fall, and the banks, now early, each took two to seven delay
 buffers. Revision B lost 45 ps of setup and gained 1,377 hold buffers. The
 flow keeps the bank pins on the tree.
 
+Attempt not adopted: the band's blockage reaching into the arm
+--------------------------------------------------------------
+
+The densest cells of the first step sat at the arm's eastern edge, just west
+of the blockage's edge at x = 96 um. A copy of the placement stage started
+that blockage at x = 60 um, and placement, tree and global route ran again on
+both revisions from the grid-stage databases, with the tree stage of the
+second step, at seven threads in scratch folders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second step, A
+     - blockage from 60 um, A
+     - second step, B
+     - blockage from 60 um, B
+   * - setup WNS at placement (ps)
+     - -2.8
+     - +3.4
+     - -2.1
+     - -1.2
+   * - hold buffers
+     - 3,614
+     - 111
+     - 5,046
+     - 4,565
+   * - setup WNS at global route (ps)
+     - -41.0
+     - +1.9
+     - -18.0
+     - -31.2
+   * - hold WNS at global route (ps)
+     - +7.5
+     - -28.6
+     - +9.1
+     - +9.9
+   * - global-route overflow
+     - 834
+     - 675
+     - 1,204
+     - 1,120
+   * - busiest bin (layer)
+     - 122% (M6)
+     - 138% (M6)
+     - 138% (M4, M6)
+     - 144% (M6)
+
+On A the hold repair stopped early: after 1,830 iterations it left 111
+buffers and the warning ``Unable to repair all hold checks within margin``
+(RSZ-0064), with a scan shift path into ``u_bist/u_collector/diag_window[18]``
+at -38.3 ps holding its worst endpoint from the start. The lower overflow and
+the met setup on A therefore rest on a tree stage that did not repair hold,
+and B lost 13 ps of setup for 84 fewer overflow. The flow keeps the blockage
+at x = 96 um. The stuck shift path is a fault of its own, not yet looked at.
+
 Not done
 --------
 
