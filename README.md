@@ -171,6 +171,13 @@ Open (each stands in `signoff/pending` with its figure):
   -18.0 ps with the flow of `85dfc4d`), and the pin comparison has not run on
   final views. On grid-stage abstracts of the flow of `c0f7e35` it passed
   for every pin; it has not been run on the current flow.
+- A weakness found in a placement variant that was not adopted (the band's
+  blockage started at x = 60 um): its tree stage's hold repair stopped early
+  (RSZ-0064) at a scan shift path into `u_bist/u_collector/diag_window[18]`,
+  left at -28.6 ps of hold at global route. The adopted flow repairs hold on
+  both revisions, but the cause of that stuck path has not been looked at
+  (the run record "Tile: M3 supply straps, repeater rows, the clock tree's
+  structure and the layer reserves, through global route").
 - The own IR check has not been run on the grid of `85dfc4d`, whose
   standard cells' straps moved from M5 to M3: it needs a tile sign-off report
   with the powers, which no database of that grid has yet.
