@@ -10,11 +10,13 @@ set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports
 
 # POST-ROUTE REPAIR
-# Timing is repaired on the routed wires' own parasitics, each corner reading the one set of
-# extraction rules: slew on the long wires that the router drew, then setup, then hold with the
-# test controls free as in the tree stage. Cells that were there before stay where they are;
-# only new and resized cells move. Nets that the repair creates have no parasitics until they
-# are routed (EST-0027), so the stage's own report after the second route is what counts.
+# Timing is repaired on the routed wires' own parasitics: slew on the long wires that the router
+# drew, with a tenth of the limit kept in hand for the new cells' wires, then setup, then hold
+# with the test controls free as in the tree stage. Cells that were there before stay where they
+# are; only new and resized cells move. Nets that the repair creates have no parasitics until
+# they are routed (EST-0027), so the stage's own report after the route is what counts. The
+# stage's extraction, one set of rules read at each corner, wrote the same nets as sign-off's
+# extraction of the routed tile of commit aa145b9.
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/5_2_eco_before.spef
 foreach corner $corners {
@@ -45,7 +47,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-repair_design -verbose
+repair_design -slew_margin 10 -verbose
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 40 -verbose
@@ -88,18 +90,33 @@ global_route -end_incremental
 global_connect
 
 # DETAILED ROUTE
-# The detailed router in OpenROAD 26Q2 routes every net that has guides and takes wires that are
-# already there as obstacles: on this database, with only the changed nets' wires removed, its
-# first iteration counted 1.4 million violations at 70% and was stopped. So every signal net's
-# wires go, and the nets are routed again from their guides. ECO_ROUTE_ITERATIONS ends it early.
+# The router takes a net that has wires as routed: its first three iterations route only the
+# nets without wires, and the later ones rip up a routed net only where it meets a marker. It
+# also routes every net that has guides, whether routed or not, and with the first global route's
+# guides still on every net its first iteration counted 392,554 violations at 20% and was
+# stopped. So the nets that the repair left alone lose their guides and keep their wires, and the
+# changed nets lose any wires left and keep the incremental global route's guides.
+set destroyed 0
+set kept 0
+set unrouted 0
 foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    set wire [$net getWire]
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set wire [$net getWire]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+      incr destroyed
     }
+  } elseif {$wire ne "NULL"} {
+    $net clearGuides
+    incr kept
+  } else {
+    incr unrouted
   }
 }
+puts "detailed route: $destroyed changed nets lose their wires, $kept nets keep theirs,\
+ $unrouted unchanged nets without wires are routed from their guides"
 set options {}
 if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {
   lappend options -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)

@@ -37,12 +37,11 @@ TILE_BANK_GDS    ?= $(TILE_BANK_VIEWS)/sb_bank.gds
 # that iteration for a quick routed database, which then keeps its violations.
 TILE_ROUTE_ITERATIONS ?=
 
-# The post-route repair stage keeps this much hold margin (ps) at the fast corner. Its second
-# detailed route stops after iteration TILE_ECO_ITERATIONS. Four iterations took 120 minutes on
-# 12 threads and left 57 violations, the last two taking 14 and 10 minutes. Fill and the views
-# take TILE_FINAL_SOURCE: the repaired database or 5_route.
+# The post-route repair stage keeps this much hold margin (ps) at the fast corner. Its detailed
+# route runs to its end unless TILE_ECO_ITERATIONS, counted from 0, stops it after that
+# iteration. Fill and the views take TILE_FINAL_SOURCE: the repaired database or 5_route.
 TILE_ECO_HOLD_MARGIN ?= 10
-TILE_ECO_ITERATIONS  ?= 3
+TILE_ECO_ITERATIONS  ?=
 TILE_FINAL_SOURCE    ?= 5_2_eco
 
 tile: tile-views tile-picture tile-pictures tile-early-placed
@@ -140,9 +139,8 @@ $(TILE_BUILD)/5_1_grt.odb: $(TILE_BUILD)/4_cts.odb $(TILE_FLOW)/global_route.tcl
 $(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/5_1_grt.odb $(TILE_FLOW)/route.tcl
 	$(call tile_stage,5_route,route.tcl)
 
-# Post-route repair: slew, setup and hold on the extracted wires, then a second detailed route
-# of every signal net from the kept guides (the router in OpenROAD 26Q2 does not route a
-# routed database incrementally).
+# Post-route repair: slew, setup and hold on the extracted wires, then a detailed route of the
+# changed nets alone, the others keeping their wires.
 $(TILE_BUILD)/5_2_eco.odb: $(TILE_BUILD)/5_route.odb $(TILE_FLOW)/eco.tcl $(TILE_FLOW)/report.tcl \
 		$(TILE_LOADS)
 	$(call tile_stage,5_2_eco,eco.tcl)
