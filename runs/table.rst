@@ -380,3 +380,23 @@ flow's own figure on placement estimates.
      - not reached
      - not counted
      - ``tile_chain.rst``
+   * - tile, tree stage of ``900a8e3`` routed to the router's end, no post-route repair (sign-off ``93b2fac``)
+     - tile
+     - sign-off (open: hold, clock slew and port skew, slew, IR)
+     - +19.3
+     - 0.0
+     - -5.2
+     - 0 router violations
+     - clean (448 windows)
+     - 37,777 cells
+     - ``tile_leaf20.rst``
+   * - tile revision B, setup repair after the hold repair (not committed)
+     - tile B
+     - global route
+     - +0.3
+     - 0.0
+     - +6.0
+     - 151
+     - not reached
+     - not counted
+     - ``tile_leaf20.rst``
