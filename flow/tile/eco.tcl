@@ -1,4 +1,11 @@
-read_db $::env(BUILD_DIR)/5_route.odb
+# ROUTE
+# Read back from a routed database, this OpenROAD's detailed router counted 240,471 violations at
+# 10% of its first iteration with guides on the changed nets alone, as many as with every net's
+# guides (241,457), and 739,203 at 50%, and was stopped. In the session that routed the tile, its
+# first iteration after the same repair read 3,458 violations, against 4,917 on the first route.
+# So this stage routes the global route's database as the route stage does, writes that as
+# 5_route.odb, and repairs and routes again in the same session.
+read_db $::env(BUILD_DIR)/5_1_grt.odb
 source $::env(PROJECT_ROOT)/flow/tile/load.tcl
 source $::env(PROJECT_ROOT)/flow/tile/report.tcl
 set ::clock_tree_built 1
@@ -8,6 +15,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports
+
+detailed_route -output_drc $reports/5_route_drc.rpt -output_maze $reports/5_route_maze.log \
+  -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $reports/5_route_antennas.txt
+write_db $::env(BUILD_DIR)/5_route.odb
 
 # POST-ROUTE REPAIR
 # Timing is repaired on the routed wires' own parasitics: slew on the long wires that the router
@@ -90,12 +102,11 @@ global_route -end_incremental
 global_connect
 
 # DETAILED ROUTE
-# The router takes a net that has wires as routed: its first three iterations route only the
-# nets without wires, and the later ones rip up a routed net only where it meets a marker. It
-# also routes every net that has guides, whether routed or not, and with the first global route's
-# guides still on every net its first iteration counted 392,554 violations at 20% and was
-# stopped. So the nets that the repair left alone lose their guides and keep their wires, and the
-# changed nets lose any wires left and keep the incremental global route's guides.
+# The router keeps what it routed in this session and takes a net that has wires as routed: its
+# first three iterations route only the nets without wires, and the later ones rip up a routed
+# net only where it meets a marker. The nets that the repair left alone lose their guides and keep
+# their wires; the changed nets lose any wires left and keep the incremental global route's
+# guides.
 set destroyed 0
 set kept 0
 set unrouted 0

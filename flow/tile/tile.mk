@@ -139,9 +139,10 @@ $(TILE_BUILD)/5_1_grt.odb: $(TILE_BUILD)/4_cts.odb $(TILE_FLOW)/global_route.tcl
 $(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/5_1_grt.odb $(TILE_FLOW)/route.tcl
 	$(call tile_stage,5_route,route.tcl)
 
-# Post-route repair: slew, setup and hold on the extracted wires, then a detailed route of the
-# changed nets alone, the others keeping their wires.
-$(TILE_BUILD)/5_2_eco.odb: $(TILE_BUILD)/5_route.odb $(TILE_FLOW)/eco.tcl $(TILE_FLOW)/report.tcl \
+# Post-route repair: the stage routes the global route's database itself (writing 5_route.odb as
+# the route stage would), then repairs slew, setup and hold on the extracted wires and routes the
+# changed nets in the same session, the others keeping their wires.
+$(TILE_BUILD)/5_2_eco.odb: $(TILE_BUILD)/5_1_grt.odb $(TILE_FLOW)/eco.tcl $(TILE_FLOW)/report.tcl \
 		$(TILE_LOADS)
 	$(call tile_stage,5_2_eco,eco.tcl)
 
