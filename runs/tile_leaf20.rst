@@ -23,8 +23,9 @@ What ran
   ``signoff run signoff/tile.toml -j 10 --record`` on it, from the checkout
   of commit ``93b2fac``, whose flow built every stage of this database.
 - The post-route repair of ``93b2fac`` (``flow/tile/eco.tcl``) on the routed
-  database, at thirteen threads, stopped in its router's first iteration
-  (below).
+  database, at thirteen threads, stopped in its router's first iteration, and
+  a variant that routes and repairs in one session, at eight threads, run to
+  its end (below).
 - Figures marked *measured here* came from short OpenROAD scripts read on the
   databases, not part of the flow: clock-pin slew at TT on the extracted
   wires with the typical corner alone loaded, over every ``CLK`` pin, and the
@@ -114,30 +115,47 @@ read back from the database: the markers that the router reports while it
 works are short M3 pieces on single nets (for example 0.018 by 0.023 um at
 72.07, 367.88 um), the shape of a via landing that has lost the patch the
 router drew to meet minimum area. That reading of the cause has not been
-confirmed. This is the third attempt at a post-route repair; none is
-adopted, and the figures of this record are of the routed database without
-repair.
+confirmed. This is the third attempt at a post-route repair, and none of
+the three is adopted; the figures of this record are of the routed database
+without repair.
 
 Repair in the routing session
 -----------------------------
 
 A variant of the stage that routes the global route's database and repairs
 in the same session, where the router keeps what it drew, ran in a scratch
-folder at eight threads beside the sign-off run (the stage script of
-``93b2fac`` with the route stage's commands ahead of the repair, not
-committed). Its route repeated the route stage's at twelve threads (4,917,
-367, 98 and 0 violations), and its repair was the same (387 new cells, 796
-changed nets; 148 unchanged nets had no wires in the session and kept their
-guides). The router then had 13,741 guides, and its first iteration read::
+folder at eight threads beside the sign-off run (12,376 s, 29.2 GB peak);
+commit ``d4adea4`` makes it the repair stage. Its route repeated the route
+stage's at twelve threads (4,917, 367, 98 and 0 violations), and its repair
+was the same (387 new cells, 796 changed nets; 148 unchanged nets had no
+wires in the session and kept their guides). The router then had 13,741
+guides and ran to its end::
 
-    Completing 10% with 427 violations.
-    Completing 20% with 562 violations.
-    Completing 40% with 1777 violations.
-    Completing 80% with 2606 violations.
+    [INFO DRT-0199]   Number of violations = 3458.
+    [INFO DRT-0199]   Number of violations = 45.
+    [INFO DRT-0199]   Number of violations = 23.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
 
-the range of the first route's first iteration (2,300 to 2,600), against
-240,471 at 10% on the database read back. The run had not ended when this
-record was written.
+against 240,471 at 10% of the first iteration on the database read back. The
+stage's own report on the new extraction::
+
+    5_2_eco: setup
+    worst slack max 3.7
+    tns max 0.0
+    5_2_eco: hold
+    worst slack min -23.8
+    tns min -23.8
+
+with 20 lines over the slew limit in its electrical report (65 before the
+repair), the worst 573.4 ps at ``u_column3/place10334/A``. Hold misses on one
+endpoint alone, ``u_column3/column_log_data[22]`` into
+``u_column3/bank_req_data[236]``, the same endpoint that the repair with a
+full second route left worst (-20.2 ps); every other endpoint passes, and
+setup fell from +19.3 to +3.7 ps. So the repair in the routing session keeps
+the wires and routes clean, but its own changes leave one hold path and 20
+slew pins. No fill or sign-off ran on this database; the figures of this
+record stay those of the routed database without repair.
 
 Revision B: setup repair after hold repair
 ------------------------------------------

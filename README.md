@@ -130,10 +130,11 @@ Open (each sign-off miss stands in `signoff/pending` with its figure and cause):
   database read back, where this OpenROAD's router counted some 240,000
   violations at 10% of its first iteration whatever guides it had (stopped,
   the last on this database with 387 new cells).
-  Repaired in the routing session instead, where the router keeps what it
-  drew, the same repair's route read 427 violations at 10% of its first
-  iteration and 2,606 at 80%, the range of a first route; that run had not
-  ended when these figures were written.
+  A fourth repairs in the routing session instead, where the router keeps
+  what it drew (commit `d4adea4`): it routed clean (3,458, 45, 23, then 0
+  violations) and, in its own report, left hold at -23.8 ps on one endpoint
+  (`u_column3/column_log_data[22]`, the same as the first repair's worst),
+  setup at +3.7 ps and 20 slew lines; it has not been signed off.
 - Clock slew misses at TT on 13 of 8,308 clock pins (worst 77.35 ps, behind
   four leaf drivers; 491 pins with the larger clusters before `900a8e3`),
   and port skew at SS by 12.6 ps: `u_req_in/request[286]` is clocked
