@@ -217,6 +217,17 @@ placement estimates:
      - 216, worst 119.8 ps
      - 42, worst 129.4 ps
 
+``congestion.py`` on revision B's guides with the setup repair after hold
+(drawn with ``flow/common/picture.tcl`` and ``flow/tile/congestion.py`` from
+the scratch database)::
+
+    congestion.py: 140545 guides, busiest bin at 125% of its busiest layer's tracks
+    congestion.py: M3 71 bins at 90% or more, busiest 119%
+    congestion.py: M4 95 bins at 90% or more, busiest 113%
+    congestion.py: M6 152 bins at 90% or more, busiest 125%
+
+.. image:: tile_leaf20_b_grt_congestion.png
+
 The second setup repair clears revision B's entry-gate paths, and the second
 hold repair finds little to do; on revision A it costs overflow and hold at
 the slow corner on placement estimates. On B, 14 of the 20 leaf drivers with
