@@ -50,6 +50,168 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree cells: $clock_buffers"
 
+# STRAY SINKS
+# The tree builder's clusters are not bounded as asked. On the tree of commit 900a8e3 the leaf
+# clkbuf_leaf_13_u_issue/issue_clk, a BUFx8 at x = 160 um, drove 15 registers between x = 121 and
+# 146 um and 5 more at x = 236 to 241 um, whose clock slew was 81 ps at TT on placement estimates
+# against the 60 ps limit; and single registers hung on a first-level buffer whose other loads
+# are buffers (u_req_in/request[286] on clkbuf_1_0__f_u_req_in/request_clk, 62.6 ps early against
+# the port registers' mean at SS on the routed tile, over the 50 ps port skew limit). Two repairs
+# follow, each keeping a register's clock on its own gated clock:
+# - a register on a net that also drives clock buffers moves to the nearest leaf below that net;
+# - registers (clock gates too) more than stray_um from their leaf or delay buffer move to a new
+#   buffer of the same master, placed at their centroid and driven from the old one's input net,
+#   so at the same depth, one new buffer for each group of strays.
+set stray_um 30.0
+proc inst_xy {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc clock_buffer_out {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+proc is_clock_buffer {inst} {
+  return [expr {[string match clkbuf* [$inst getName]] && ![$inst isBlock]}]
+}
+proc register_clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![is_clock_buffer $inst] && ![$inst isBlock]
+        && [[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] isSequential]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+# Leaf nets below a net, with their drivers.
+proc leaves_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![is_clock_buffer $inst]} continue
+    set out [clock_buffer_out $inst]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+    if {[string match clkbuf_leaf* [$inst getName]]} {
+      lappend found [list $inst [$out getNet]]
+    } else {
+      lappend found {*}[leaves_below [$out getNet]]
+    }
+  }
+  return $found
+}
+set moved_stragglers 0
+set split_leaves 0
+set moved_strays 0
+foreach inst [$block getInsts] {
+  if {![is_clock_buffer $inst]} continue
+  set out [clock_buffer_out $inst]
+  if {$out eq "NULL" || [set net [$out getNet]] eq "NULL"} continue
+  set sinks [register_clock_sinks $net]
+  if {![llength $sinks]} continue
+  if {![string match clkbuf_leaf* [$inst getName]]} {
+    set leaves [leaves_below $net]
+    if {![llength $leaves]} continue
+    foreach sink $sinks {
+      lassign [inst_xy [$sink getInst]] sx sy
+      set best {}
+      set best_distance 0
+      foreach leaf $leaves {
+        lassign $leaf leaf_inst leaf_net
+        lassign [inst_xy $leaf_inst] lx ly
+        set distance [expr {abs($lx - $sx) + abs($ly - $sy)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf_net
+          set best_distance $distance
+        }
+      }
+      $sink disconnect
+      $sink connect $best
+      puts [format "clock straggler: %s from %s to %s (%.1f um from its driver)" \
+        [[$sink getInst] getName] [$net getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+      incr moved_stragglers
+    }
+  }
+}
+proc splits_leaf {inst} {
+  set name [$inst getName]
+  return [expr {![$inst isBlock] && ([string match clkbuf_leaf* $name] || [string match *delaybuf_* $name])}]
+}
+set leaves_to_split {}
+foreach inst [$block getInsts] {
+  if {[splits_leaf $inst]} { lappend leaves_to_split $inst }
+}
+foreach inst $leaves_to_split {
+  set out [clock_buffer_out $inst]
+  if {$out eq "NULL" || [set net [$out getNet]] eq "NULL"} continue
+  lassign [inst_xy $inst] dx dy
+  set strays {}
+  foreach sink [register_clock_sinks $net] {
+    lassign [inst_xy [$sink getInst]] sx sy
+    if {[ord::dbu_to_microns [expr {abs($sx - $dx) + abs($sy - $dy)}]] > $stray_um} {
+      lappend strays $sink
+    }
+  }
+  if {![llength $strays]} continue
+  set input_net [[$inst findITerm A] getNet]
+  # The strays are grouped around the one farthest from the driver: each group takes the strays
+  # within stray_um of its seed, and gets a new buffer at its centroid.
+  while {[llength $strays]} {
+    set seed {}
+    set seed_distance -1
+    foreach sink $strays {
+      lassign [inst_xy [$sink getInst]] sx sy
+      set distance [expr {abs($sx - $dx) + abs($sy - $dy)}]
+      if {$distance > $seed_distance} {
+        set seed $sink
+        set seed_distance $distance
+      }
+    }
+    lassign [inst_xy [$seed getInst]] ex ey
+    set group {}
+    set rest {}
+    foreach sink $strays {
+      lassign [inst_xy [$sink getInst]] sx sy
+      if {[ord::dbu_to_microns [expr {abs($sx - $ex) + abs($sy - $ey)}]] <= $stray_um} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set strays $rest
+    set cx 0
+    set cy 0
+    foreach sink $group {
+      lassign [inst_xy [$sink getInst]] sx sy
+      incr cx $sx
+      incr cy $sy
+    }
+    set cx [expr {$cx / [llength $group]}]
+    set cy [expr {$cy / [llength $group]}]
+    set name "[$inst getName]_split$split_leaves"
+    set leaf [odb::dbInst_create $block [$inst getMaster] $name]
+    $leaf setLocation $cx $cy
+    $leaf setPlacementStatus PLACED
+    set leaf_net [odb::dbNet_create $block "[$net getName]_split$split_leaves"]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $input_net
+    [$leaf findITerm Y] connect $leaf_net
+    foreach sink $group {
+      $sink disconnect
+      $sink connect $leaf_net
+    }
+    puts [format "clock leaf split: %s drives %d of its registers from a new buffer at %.1f, %.1f um" \
+      [$inst getName] [llength $group] [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]]
+    incr split_leaves
+    incr moved_strays [llength $group]
+  }
+}
+global_connect
+puts "clock tree: $moved_stragglers stragglers moved to a leaf, $split_leaves new buffers for $moved_strays stray registers"
+
 # BANK CLOCK PINS
 # A row-0 bank's clock pin lies 112 um below the band's first row, where no cell can stand, and
 # after the first pass's tree bank 3's pin had 587 ps of slew. Each bank pin gets a buffer of its
@@ -148,6 +310,14 @@ detailed_placement
 estimate_parasitics -placement
 puts "bank clock delay buffers: $delay_buffers"
 
+# The port budgets count from the mean arrival at the registers, which the delay buffers above and
+# the request gate's below move. Read once after the tree, the budgets stayed where the mean had
+# been: on revision B hold read +10.3 ps at the end of this stage and -12.0 ps at global route,
+# whose session reads the constraints afresh, on req_valid into u_req_in/pin_history[0]. So the
+# constraints are read again after each step that moves the tree.
+read_sdc $::env(PROJECT_ROOT)/flow/constraints/tile/func.sdc
+estimate_parasitics -placement
+
 # ROOM UNDER THE LINK PINS
 # The request inputs' hold buffers filled the rows under the request pins, and the detailed router
 # found no path from some of those pins down to their buffers (DRT-0255). The two rows under the
@@ -224,6 +394,7 @@ puts [format "request gate: enable setup slack at the slow corner %.1f ps after 
   $first_slack $slack $gate_buffers]
 if {$gate_buffers} {
   detailed_placement
+  read_sdc $::env(PROJECT_ROOT)/flow/constraints/tile/func.sdc
   estimate_parasitics -placement
 }
 
@@ -236,6 +407,20 @@ report_worst_slack -max -digits 1
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_worst_slack -max -digits 1
+
+# SETUP AFTER HOLD
+# Hold buffers land on paths that also end at a clock gate's enable inside the request queue; on
+# revision B with the tree stage of commit 900a8e3 setup then read -88.5 ps at global route. A
+# second setup repair that keeps the hold buffers, and a second hold repair for what it costs,
+# took that to +0.3 ps (the run record "Tile: the smaller leaf clusters routed, and the
+# post-route repair on a database read back").
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
+report_worst_slack -max -digits 1
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_worst_slack -max -digits 1
 
 # DETAILED PLACEMENT
 detailed_placement

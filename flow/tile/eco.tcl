@@ -26,15 +26,15 @@ write_db $::env(BUILD_DIR)/5_route.odb
 # drew, with a tenth of the limit kept in hand for the new cells' wires, then setup, then hold
 # with the test controls free as in the tree stage. Cells that were there before stay where they
 # are; only new and resized cells move. Nets that the repair creates have no parasitics until
-# they are routed (EST-0027), so the stage's own report after the route is what counts. The
-# stage's extraction, one set of rules read at each corner, wrote the same nets as sign-off's
-# extraction of the routed tile of commit aa145b9.
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/5_2_eco_before.spef
-foreach corner $corners {
-  read_spef -corner $corner $::env(BUILD_DIR)/5_2_eco_before.spef
-}
-stage_report 5_2_eco_before
+# they are routed (EST-0027), so a round's figures count only after its route. The stage's
+# extraction, one set of rules read at each corner, wrote the same nets as sign-off's extraction
+# of the routed tile of commit aa145b9.
+#
+# One round left, in its own report after the route, hold at -23.8 ps on one scan path
+# (u_column3/column_log_data[22] into u_column3/bank_req_data[236], through a slew buffer that
+# the round itself had added) and 20 slew pins over the limit, 18 of them on the round's new
+# cells' nets. So the stage runs ECO_ROUTE_ROUNDS rounds (two by default), each repairing on the
+# previous route's extraction, and stops early once a round finds nothing to change.
 
 # Each net's pins, with their cells' masters, so that a resized cell counts as a change.
 proc net_signature {net} {
@@ -48,100 +48,139 @@ proc net_signature {net} {
   }
   return [lsort $pins]
 }
-set before {}
-foreach net [$block getNets] {
-  dict set before [$net getName] [net_signature $net]
-}
-set old_insts {}
-foreach inst [$block getInsts] {
-  dict set old_insts [$inst getName] [[$inst getMaster] getName]
-}
 
-global_route -start_incremental
-
-repair_design -slew_margin 10 -verbose
-repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 40 -verbose
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-
-# LEGALISE THE NEW CELLS
-# Cells that kept their master are locked; new and resized ones find room around them.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $old_insts $name] && [dict get $old_insts $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc extract_and_report {name} {
+  global corners
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $::env(BUILD_DIR)/$name.spef
+  foreach corner $corners {
+    read_spef -corner $corner $::env(BUILD_DIR)/$name.spef
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-set new_insts 0
-foreach inst [$block getInsts] {
-  if {![dict exists $old_insts [$inst getName]]} {
-    incr new_insts
+  # The port budgets count from the register nearest the mean clock arrival, picked when the
+  # constraints are read; read with the wires' parasitics, they pick what sign-off picks. The
+  # parasitics are read again after them, since a port load set later is timed wrongly until then.
+  read_sdc $::env(PROJECT_ROOT)/flow/constraints/tile/func.sdc
+  foreach corner $corners {
+    read_spef -corner $corner $::env(BUILD_DIR)/$name.spef
   }
+  stage_report $name
 }
-set changed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
-    incr changed
+
+# One round: repair on the current extraction, legalise the new cells, and route what changed.
+# Returns the number of changed nets.
+proc repair_round {round} {
+  set block [ord::get_db_block]
+  set reports $::env(BUILD_DIR)/reports
+  set before {}
+  foreach net [$block getNets] {
+    dict set before [$net getName] [net_signature $net]
   }
-}
-puts "post-route repair: $new_insts new cells, $changed nets changed"
+  set old_insts {}
+  foreach inst [$block getInsts] {
+    dict set old_insts [$inst getName] [[$inst getMaster] getName]
+  }
 
-# New guides for the changed nets; the others keep the first global route's.
-global_route -end_incremental
-global_connect
+  global_route -start_incremental
 
-# DETAILED ROUTE
-# The router keeps what it routed in this session and takes a net that has wires as routed: its
-# first three iterations route only the nets without wires, and the later ones rip up a routed
-# net only where it meets a marker. The nets that the repair left alone lose their guides and keep
-# their wires; the changed nets lose any wires left and keep the incremental global route's
-# guides.
-set destroyed 0
-set kept 0
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set wire [$net getWire]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
+  repair_design -slew_margin 10 -verbose
+  repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 40 -verbose
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+  # LEGALISE THE NEW CELLS
+  # Cells that kept their master are locked; new and resized ones find room around them.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_insts $name] && [dict get $old_insts $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
-  } elseif {$wire ne "NULL"} {
-    $net clearGuides
-    incr kept
-  } else {
-    incr unrouted
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set new_insts 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $old_insts [$inst getName]]} {
+      incr new_insts
+    }
+  }
+  set changed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+      incr changed
+    }
+  }
+  puts "post-route repair, round $round: $new_insts new cells, $changed nets changed"
+
+  # New guides for the changed nets; the others keep the first global route's.
+  global_route -end_incremental
+  global_connect
+  if {!$changed} {
+    return 0
+  }
+
+  # DETAILED ROUTE
+  # The router keeps what it routed in this session and takes a net that has wires as routed:
+  # its first three iterations route only the nets without wires, and the later ones rip up a
+  # routed net only where it meets a marker. The nets that the repair left alone lose their
+  # guides and keep their wires; the changed nets lose any wires left and keep the incremental
+  # global route's guides.
+  set destroyed 0
+  set kept 0
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set wire [$net getWire]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+    } elseif {$wire ne "NULL"} {
+      $net clearGuides
+      incr kept
+    } else {
+      incr unrouted
+    }
+  }
+  puts "detailed route, round $round: $destroyed changed nets lose their wires, $kept nets keep\
+ theirs, $unrouted unchanged nets without wires are routed from their guides"
+  set options {}
+  if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {
+    lappend options -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+  }
+  detailed_route -output_drc $reports/5_2_eco_drc.rpt -output_maze $reports/5_2_eco_maze.log \
+    -drc_report_iter_step 5 -verbose 1 {*}$options
+  check_antennas -report_file $reports/5_2_eco_antennas.txt
+  return $changed
+}
+
+extract_and_report 5_2_eco_before
+set rounds 2
+if {[info exists ::env(ECO_ROUTE_ROUNDS)] && $::env(ECO_ROUTE_ROUNDS) ne ""} {
+  set rounds $::env(ECO_ROUTE_ROUNDS)
+}
+for {set round 1} {$round <= $rounds} {incr round} {
+  set changed [repair_round $round]
+  if {!$changed} {
+    puts "post-route repair: round $round changed nothing; the stage stops"
+    break
+  }
+  if {$round < $rounds} {
+    extract_and_report 5_2_eco_round$round
   }
 }
-puts "detailed route: $destroyed changed nets lose their wires, $kept nets keep theirs,\
- $unrouted unchanged nets without wires are routed from their guides"
-set options {}
-if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {
-  lappend options -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
-}
-detailed_route -output_drc $reports/5_2_eco_drc.rpt -output_maze $reports/5_2_eco_maze.log \
-  -drc_report_iter_step 5 -verbose 1 {*}$options
-check_antennas -report_file $reports/5_2_eco_antennas.txt
 
 write_db $::env(BUILD_DIR)/5_2_eco.odb
 
 # REPORTS
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/5_2_eco.spef
-foreach corner $corners {
-  read_spef -corner $corner $::env(BUILD_DIR)/5_2_eco.spef
-}
-stage_report 5_2_eco
+extract_and_report 5_2_eco

@@ -42,5 +42,12 @@ write_db $::env(BUILD_DIR)/5_1_grt.odb
 write_guides $reports/5_1_grt.guide
 
 # REPORTS
+# The port budgets count from the register nearest the mean clock arrival, which the constraints
+# pick when they are read. Read above with no parasitics, they picked one that the wires then
+# move off the mean: on revision A hold on the request inputs read +12.4 ps at the end of the tree
+# stage and +4.2 ps here. So they are read again once the wires are estimated, and the wires
+# again after them, since a port load set later is timed wrongly until then.
+estimate_parasitics -placement
+read_sdc $::env(PROJECT_ROOT)/flow/constraints/tile/func.sdc
 estimate_parasitics -placement
 stage_report 5_1_grt

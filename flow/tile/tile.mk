@@ -37,10 +37,12 @@ TILE_BANK_GDS    ?= $(TILE_BANK_VIEWS)/sb_bank.gds
 # that iteration for a quick routed database, which then keeps its violations.
 TILE_ROUTE_ITERATIONS ?=
 
-# The post-route repair stage keeps this much hold margin (ps) at the fast corner. Its detailed
-# route runs to its end unless TILE_ECO_ITERATIONS, counted from 0, stops it after that
-# iteration. Fill and the views take TILE_FINAL_SOURCE: the repaired database or 5_route.
+# The post-route repair stage keeps this much hold margin (ps) at the fast corner, and runs up to
+# TILE_ECO_ROUNDS rounds of repair and route, each on the previous route's extraction. Its
+# detailed routes run to their end unless TILE_ECO_ITERATIONS, counted from 0, stops each after
+# that iteration. Fill and the views take TILE_FINAL_SOURCE: the repaired database or 5_route.
 TILE_ECO_HOLD_MARGIN ?= 10
+TILE_ECO_ROUNDS      ?= 2
 TILE_ECO_ITERATIONS  ?=
 TILE_FINAL_SOURCE    ?= 5_2_eco
 
@@ -90,7 +92,7 @@ TILE_BANK_SDC := $(PROJECT_ROOT)/flow/constraints/bank/func.sdc
 TILE_STAGE = mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/reports $(TILE_BUILD)/abstract && \
 	cd $(PROJECT_ROOT) && BUILD_DIR=$(TILE_BUILD) TILE_REVISION=$(TILE_REVISION) DONT_USE="$(ASAP7_DONT_USE)" \
 	BANK_VIEWS=$(TILE_BANK_VIEWS) BANK_CHAINS=$(TILE_BANK_CHAINS) ROUTE_ITERATIONS=$(TILE_ROUTE_ITERATIONS) \
-	ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) ECO_ROUTE_ITERATIONS=$(TILE_ECO_ITERATIONS) \
+	ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) ECO_ROUTE_ROUNDS=$(TILE_ECO_ROUNDS) ECO_ROUTE_ITERATIONS=$(TILE_ECO_ITERATIONS) \
 	FINAL_SOURCE=$(TILE_FINAL_SOURCE)
 
 # Each stage's wall time and peak memory go beside its log.
@@ -141,7 +143,7 @@ $(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/5_1_grt.odb $(TILE_FLOW)/route.tcl
 
 # Post-route repair: the stage routes the global route's database itself (writing 5_route.odb as
 # the route stage would), then repairs slew, setup and hold on the extracted wires and routes the
-# changed nets in the same session, the others keeping their wires.
+# changed nets in the same session, the others keeping their wires, in up to TILE_ECO_ROUNDS rounds.
 $(TILE_BUILD)/5_2_eco.odb: $(TILE_BUILD)/5_1_grt.odb $(TILE_FLOW)/eco.tcl $(TILE_FLOW)/report.tcl \
 		$(TILE_LOADS)
 	$(call tile_stage,5_2_eco,eco.tcl)
