@@ -400,3 +400,33 @@ flow's own figure on placement estimates.
      - not reached
      - not counted
      - ``tile_leaf20.rst``
+   * - tile, one repair round in the routing session (``d4adea4``, sign-off at ``e19e20a``)
+     - tile
+     - sign-off (open: setup -1.4 ps on a port path, hold, clock slew and port skew, slew on 20 pins, IR)
+     - -1.4
+     - -1.4
+     - -23.8
+     - 0 router violations
+     - clean (DRC and routing)
+     - 38,164 cells
+     - ``tile_stray.rst``
+   * - tile, stray clock sinks repaired, setup repair after hold (``f980242``)
+     - tile
+     - global route
+     - -2.1
+     - -3.0
+     - +4.2 (constraints read before the wires)
+     - 175
+     - not reached
+     - not counted
+     - ``tile_stray.rst``
+   * - tile revision B, same tree stage (``f980242``)
+     - tile B
+     - global route
+     - -16.3
+     - -67.9
+     - -14.2 (constraints read before the wires)
+     - 126
+     - not reached
+     - not counted
+     - ``tile_stray.rst``

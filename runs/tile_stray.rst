@@ -1,0 +1,231 @@
+Tile: the repaired tile signed off, stray clock sinks, and repair in rounds
+==========================================================================
+
+The run record "Tile: the smaller leaf clusters routed, and the post-route
+repair on a database read back" left revision A routed by the tree stage of
+commit ``900a8e3`` and signed off without post-route repair, and a repair in
+the routing session (commit ``d4adea4``) that routed clean but was not
+signed off. This record signs that repaired database off, reads what it
+leaves, changes the tree stage and the repair stage at their causes (commit
+``f980242``), and judges the tree stage on both revisions at global route.
+
+Sign-off of the repaired tile
+-----------------------------
+
+The repaired database is the one of the earlier record (scratch folder, the
+flow of ``d4adea4``, whose ``eco.tcl`` differs from that of ``e19e20a`` in
+a comment only; 12,376 s at eight threads, 29.2 GB peak). It was copied into
+``build/tile`` as ``5_2_eco.odb`` beside the ``5_1_grt.odb`` and
+``5_route.odb`` that it was made from (equal byte for byte), and fill, the
+views, GDS and pictures were built from it by ``make -f flow/Makefile tile``
+at the tree of ``e19e20a``. Then
+``signoff run signoff/tile.toml -j 9 --record`` (7,733 s at nine jobs, beside the routing run below)::
+
+    OPEN  electrical   7 of 13 items passed, 3907 s
+        fail slew/func/SS: 20 pins over; worst u_column3/place10334/A 0.5734 ns (at most 0.32), u_column2/place10705/A 0.4757 ns (at most 0.32)
+        fail slew/func/TT: 9 pins over; worst u_column3/place10334/A 0.5264 ns (at most 0.32), u_column2/place10705/A 0.4363 ns (at most 0.32)
+        fail slew/func/FF: 9 pins over; worst u_column3/place10334/A 0.5013 ns (at most 0.32), u_column2/place10705/A 0.4159 ns (at most 0.32)
+    OPEN  slack        31 of 36 items passed, 3914 s
+        fail setup/func/SS: -0.001354 ns (at least 0), req_valid to u_bist/u_regs/clear$_SDFF_PN0_/D; 1 of 19546 endpoints miss, by 0.001354 ns in all
+        fail hold/func/TT: -0.001583 ns (at least 0), u_column3/column_log_data[22]$_DFF_P_/QN to u_column3/bank_req_data[236]$_DFF_P_/SI; 1 of 19542 endpoints miss, by 0.001583 ns in all
+        fail hold/func/FF: -0.023769 ns (at least 0), u_column3/column_log_data[22]$_DFF_P_/QN to u_column3/bank_req_data[236]$_DFF_P_/SI; 1 of 19542 endpoints miss, by 0.02377 ns in all
+    OPEN  clocks       13 of 16 items passed, 6131 s
+        fail port_skew/func/SS/clk: 0.061956 ns (at most 0.05), u_req_in/request[286]$_DFF_P_/CLK at 0.6313, mean 0.6933; 1 of 612 port registers over
+        fail slew/func/TT: 77.773 ps (at most 60), u_column3/column_poison[0]$_SDFF_PN0_/CLK; 13 of 8308 pins over
+    PASS  drc          3 of 3 items passed, 7128 s
+    OPEN  ir           0 of 2 items passed, 7412 s
+        fail drop/VDD: 4.1323 % (at most 2.25), 28.9 mV at u_bank3 (455.706, 49.767)
+        fail drop/VSS: 4.1841 % (at most 2.25), 29.3 mV at u_bank1 (191.898, 49.383)
+    PASS  routing      6 of 6 items passed, 7733 s
+    SIGNOFF OPEN tile (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+(the shift mode's lines equal the func mode's apart from setup, which the
+shift mode meets, and are left out; each failing line also carried its
+pending row's text, cut here). The other checks pass as on the unrepaired
+tile: lock, size, structure, design, equivalence, bench, coverage, RTL, gate
+simulation (22 of 22), crossings, mutants, LVS, placement, grid, parasitics,
+corners, macros, power (282.86 mW), constrained endpoints, SDC and levels.
+``make targets`` on this run passes 13 of 14 lines and fails the IR sum on
+sign-off's figure, as before (skew 178.5 ps, insertion 693.3 ps, SLVT
+9.5% of 38,164 cells); ``make tile-ir`` passes with the same figures as on
+the unrepaired tile (VDD 0.915%, VSS 1.600%; sums 1.283% and 1.974%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed, no repair (``93b2fac``)
+     - routed, one repair round in the routing session (``d4adea4``)
+   * - setup at SS (ps)
+     - +19.3
+     - -1.4 (``req_valid`` into ``u_bist/u_regs/clear``)
+   * - hold at FF (ps), endpoints
+     - -5.2, 7
+     - -23.8, 1
+   * - hold at TT and SS (ps)
+     - -2.3 and -2.3
+     - -1.6 and +10.7
+   * - pins over 320 ps at SS, worst
+     - 65, 486.2 ps
+     - 20, 573.4 ps
+   * - clock pins over 60 ps at TT, worst
+     - 13, 77.35 ps
+     - 13, 77.77 ps
+   * - port skew at SS
+     - 62.6 ps
+     - 62.0 ps
+   * - cells placed
+     - 37,777
+     - 38,164
+
+The repair took the slew misses from 65 to 20 and hold at FF from seven
+endpoints to one, but left that one at -23.8 ps, and gave a new setup miss
+on a port path. That miss has a cause in the repair stage: it read the
+constraints before any wire, so its port budgets counted from a register
+picked on no parasitics, not from the one that sign-off picks (below). The
+clock misses are the tree stage's and a post-route repair does not touch
+them.
+
+The picture that ``make -f flow/Makefile tile`` drew from this database
+(``build/tile/pictures/6_final.png``) is byte for byte
+``runs/tile_chain_final.png``, so it is not committed again.
+
+
+Tree stage: stray clock sinks
+-----------------------------
+
+Of the 13 clock pins over 60 ps at TT in sign-off of the unrepaired tile, the
+worst lay behind ``clkbuf_leaf_13_u_issue/issue_clk``. On the tree stage's
+database that BUFx8 at x = 159.8 um drove 15 registers between x = 121 and
+146 um and five more at x = 236 to 241 um, which read 81 ps at TT on
+placement estimates against 49 to 58 ps for the near ones: the tree
+builder's clusters are not held to the 40 um asked for. Swapping the leaf to
+BUFx12f or BUFx16f left every figure as it was, so the wire, not the driver,
+sets that slew. The port-skew miss at SS (``u_req_in/request[286]``, 62.6 ps
+early) had the same kind of cause: the register hung alone on a first-level
+buffer (``clkbuf_1_0__f_u_req_in/request_clk``) whose other loads are
+buffers, one leaf earlier than its neighbours. Eight more registers hung
+alone like it (one a request-queue entry behind each entry gate, and
+``u_bist/u_sequencer/uir[29]``).
+
+The tree stage now repairs both after the tree builder, each register
+staying on its own gated clock:
+
+- a register on a net that also drives clock buffers moves to the nearest
+  leaf below that net;
+- registers and clock gates more than 30 um from their leaf or delay buffer
+  are grouped around the one farthest from it (each group the strays within
+  30 um of its seed) and each group gets a new buffer of the same master at
+  its centroid, driven from the old buffer's input net, so at the same depth.
+
+Two more changes go with it:
+
+- Setup repair after hold (``repair_timing -setup -skip_buffer_removal``,
+  then a second hold repair), which the earlier record tried on revision B.
+- The constraints are read again after the bank clock lead and after the
+  request gate's delay buffers, and in the global-route stage once the wires
+  are estimated. The port budgets count from the register nearest the mean
+  clock arrival (``at_mean_arrival`` in sign-off's ``sdc.tcl``), which is
+  picked when the constraints are read: read with no parasitics, the stage
+  picked a register that the wires then moved off the mean. On revision A
+  hold on the request inputs read +12.4 ps at the end of the tree stage and
+  +4.2 ps at global route, in a session that had read the constraints before
+  any wire. Sign-off's own timing script reads the SPEF, then the
+  constraints, then the SPEF again; the repair stage now does the same.
+
+Judged at global route on placement estimates, from the placed databases of
+``a119526`` at two or three threads (scratch folders ``k1`` and ``k2``; ``k2``
+is the committed tree stage). Clock pins over 50 ps at TT were counted with
+only the typical corner loaded. The hold figures at global route in this
+table were read in a session that had read the constraints before any wire
+(the global-route stage before ``f980242``), so they are low for the reason
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A, ``900a8e3``
+     - A, ``f980242``
+     - B, setup repair after hold only
+     - B, ``f980242``
+   * - leaf and delay buffers with a clock pin over 50 ps at TT
+     - 13 (worst 81.0 ps)
+     - 0
+     - not measured
+     - not measured
+   * - registers moved to a leaf, new buffers for strays (registers)
+     - none
+     - 10; 79 (153)
+     - none
+     - 7; 144 (378)
+   * - ``u_req_in/request[286]`` against the port registers' mean at SS
+     - -71.8 ps
+     - -27.8 ps
+     - not measured
+     - not measured
+   * - hold buffers
+     - 4,828
+     - 3,915 and 0 in the second pass
+     - 4,027 and 1
+     - 3,854 and 10
+   * - setup at the tree stage's end (ps)
+     - -2.7
+     - -2.1
+     - +0.3
+     - -15.5
+   * - setup at global route (ps)
+     - -2.4
+     - -2.1
+     - +0.3
+     - -16.3
+   * - hold at global route (ps, see above)
+     - -0.5
+     - +4.2
+     - +6.0
+     - -14.2
+   * - global-route overflow
+     - 216
+     - 175
+     - 151
+     - 126
+
+On revision B the stray repair split 144 buffers for 378 registers, most of
+them the entry gates' registers, and setup went back to -16.3 ps on
+``u_req_in/queue_empty`` into the entry gates' enables. That register is
+clocked at 922.8 ps at SS behind 21 of the tree's delay buffers, which
+balance the top's registers against the banks' internal insertion, while
+the entry gates are clocked at 631.3 ps; the path runs through two hold
+buffers on the net after ``queue_empty``. The hold repair takes those
+enables from +0.3 to -86 to -108 ps each time it runs, and the setup repair
+after it recovers them to -4.8 to -15.5 ps. Two trials did not stop it:
+the hold repair with a setup margin of 20 ps (scratch ``k3``: -86.2 ps after
+the hold repair, -11.7 ps at the stage's end), and with every net on each
+gate's ten worst enable paths within 40 ps of failing marked dont-touch
+during the hold repair (scratch ``k4``: 87 to 89 nets, -108.0 ps after the
+hold repair, -4.8 ps at the stage's end). Neither is committed; the cause on
+revision B stays open (the ``targets-b`` row).
+
+Repair in rounds
+----------------
+
+The repaired tile's own report after its one round, and sign-off after it,
+show the round's own changes among the last misses: the scan path that
+holds the worst hold miss runs through a slew buffer that the round added
+(``wire18145``), and of the 20 slew pins in its report 11 are the inputs of
+cells that the round added (seven ``wire`` and four ``hold`` buffers), 3 the
+inputs of the placement's repeaters and 6 the outputs of logic cells. A
+round cannot see the wires of the nets that it creates until they are
+routed (EST-0027).
+The repair stage (commit ``f980242``) now runs up to two rounds
+(``TILE_ECO_ROUNDS``) in the routing session, each repairing on the previous
+route's extraction and routing only the changed nets, and stops early when a
+round changes nothing.
+
+Revision A with the tree stage and repair stage of ``f980242``, from the
+global-route database of scratch ``k2`` (the committed tree stage; the
+global-route stage's change after it touches only its report), at ten
+threads beside the sign-off run above: the detailed router ended with no
+violation (4,906, 377, 89, then 0) in 6,540 s, and the repair rounds were
+running when this was written.
+

@@ -11,7 +11,7 @@ pseudo-request generator with a MISR for functional tests, a fail-bit-map
 collector and an AHB-Lite slave. The tile wraps around the tag pipeline's
 notch and ships in two outline revisions.
 
-![Tile, revision A, routed by the flow of commit 93b2fac to the router's end, with fill and no post-route repair (sign-off not passed; the picture drawn from that database is byte for byte the one drawn from the routed tile of a119526, whose file it is): eight banks (blue) in two rows under the band and the west arm (brown, filled), the notch (hatched), the pin rows (dark red) and the M8 and M9 straps](runs/tile_chain_final.png)
+![Tile, revision A, routed and repaired in the routing session by the flow of commit d4adea4, with fill (sign-off not passed; the picture drawn from that database is byte for byte the one drawn from the routed tile of a119526, whose file it is): eight banks (blue) in two rows under the band and the west arm (brown, filled), the notch (hatched), the pin rows (dark red) and the M8 and M9 straps](runs/tile_chain_final.png)
 
 The specification is in `doc/`: `spec.rst` (structure, pipelines, floorplan,
 clocking, budgets), `interface.rst` (every port and register, fully enough to
@@ -26,28 +26,30 @@ the run named in each row. The bank is signed off (SIGNOFF PASS, rebuilt from
 the sources of commit `749e9b8` with the same figures as before).
 
 The tile's figures come from revision A built by the flow of commit
-`93b2fac`: synthesis and placement as in commit `a119526`, the tree stage of
-commit `900a8e3` (leaf clusters of 20 sinks within 40 um), global route, and
-the detailed router to its end with no violation, with fill, parasitics and
-GDS written from the routed database before any post-route repair
-(`TILE_FINAL_SOURCE=5_route`), and one full
-`signoff run signoff/tile.toml -j 10 --record` on it, every check in both
-modes (the run record "Tile: the smaller leaf clusters routed, and the post-route repair on a database read back"). It ends SIGNOFF OPEN: routing, DRC (448 of the die's
-2,236 windows) and LVS pass, and so do function, logic, placement, macros,
-grid, power, setup in every mode and corner (+19.3 ps), SDC, corners,
-parasitics, constraints, exceptions, levels and goals; hold misses by
-5.2 ps at FF (7 endpoints), clock slew misses at TT on 13 of 8,308 clock
-pins (491 on the tile of `aa145b9`) and port skew at SS by 12.6 ps on one
-register, slew misses at SS on 65 pins, and IR drop stays open on the
-command's one node a bank. The figures of earlier tiles (flat timing, the
-gate-level sequences, pin comparison, scan shift) are from the final
-databases of commit `e71854b` and say so. Revision B is built through global
-route only.
+`d4adea4`: synthesis and placement as in commit `a119526`, the tree stage of
+commit `900a8e3` (leaf clusters of 20 sinks within 40 um), global route, the
+detailed router to its end with no violation, then one round of post-route
+repair (slew, setup, hold on the extracted wires) and a second detailed route
+of the changed nets in the same session, again to no violation, with fill,
+parasitics and GDS written from that database; and one full
+`signoff run signoff/tile.toml -j 9 --record` on it at commit `e19e20a`,
+every check in both modes (the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds"). It ends SIGNOFF OPEN: routing, DRC
+and LVS pass, and so do function, logic, placement, macros, grid, power,
+SDC, corners, parasitics, constraints, levels and goals; setup misses by
+1.4 ps at SS on one port path (`req_valid`), hold by 23.8 ps at FF on one
+scan input, clock slew at TT on 13 of 8,308 clock pins and port skew at SS
+by 12.0 ps on one register, slew at SS on 20 pins, and IR drop stays open on
+the command's one node a bank. The tree and repair stages of commit
+`f980242` address the clock and repair misses; revision A is being routed
+with them and is not signed off. Flat timing, the gate-level sequences and
+the hand-off views are of this database where they say so; the scan shift
+simulation and pin comparison are from the final databases of commit
+`e71854b`. Revision B is built through global route only.
 
 | target | requirement | measured | where |
 |---|---|---|---|
 | core clock, bank | 1.0 GHz, SS | setup +2.5 ps, hold +5.3 ps (FF), extracted | the run record "Bank, placement to GDS" |
-| core clock, tile | 1.0 GHz, SS | setup met in both modes at every corner on sign-off's extraction (+19.3 ps); hold misses: -5.2 ps at FF on a scan input in `u_column3`, 7 endpoints, and -2.3 ps at SS and TT on `req_valid`; no post-route repair is applied to this database | the run record "Tile: the smaller leaf clusters routed, and the post-route repair on a database read back" |
+| core clock, tile | 1.0 GHz, SS | not met: setup -1.4 ps at SS on `req_valid` into `u_bist/u_regs/clear` (1 endpoint; +19.3 ps before the repair), hold -23.8 ps at FF and -1.6 ps at TT on one scan input in `u_column3` (7 endpoints at -5.2 ps before the repair) | the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds" |
 | fabric clock | 500 MHz | met at placement, crossings over 600 ps inside their 1 ns bound | the run record "Tile placement, revision A" |
 | flat timing across both levels | setup and hold met | met: func setup +14.1 ps at SS, hold +2.2 ps at FF (both inside the banks), port paths +23.6 ps and +11.6 ps, shift setup +427.3 ps, with the port budgets counted from the top's registers as in sign-off | the run record "Flat timing: port budgets against the top's clock arrival" |
 | ten-pass March C- | at most 2,700 cycles | 2,567 | bench `+test=march` |
@@ -55,16 +57,16 @@ route only.
 | read latency | at most 9 cycles | 8, checked on every read | bench, all runs; `make targets` |
 | array and functional tests on the signed-off netlists | pass | every bench run (march and func among them, four start states each) passes on the bank's routed netlist and on the tile's routed netlist with the banks as RTL, in sign-off's gate simulation | the run record "Tile to detailed route and sign-off" |
 | cells per bank | about 22,000 (ceiling 44,000) | 17,236 standard cells synthesised at `FAIL_LOG_DEPTH` 6 (17,241 with the five SRAMs), 21,577 placed after the tree and repair | the run record "Bank, placement to GDS" |
-| top's own cells | about 18,000 (ceiling 36,000) | 26,197 synthesised (the return chain's 891 OR2 cells in place of 297 OR4), 37,777 after the tree, hold repair and routing | the run record "Tile: the return OR chain kept through synthesis, and the request gate's clock", the run record "Tile: the smaller leaf clusters routed, and the post-route repair on a database read back" |
+| top's own cells | about 18,000 (ceiling 36,000) | 26,197 synthesised (the return chain's 891 OR2 cells in place of 297 OR4), 38,164 after the tree, hold repair, routing and post-route repair | the run record "Tile: the return OR chain kept through synthesis, and the request gate's clock", the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds" |
 | all cells | about 194,000 | 164,085 standard cells synthesised (8 x 17,236 + 26,197), 164,125 with the 40 SRAMs; the specification (Capacity, cell count) gives why | run records |
 | bank utilization | 54% | 53.4% routed | the run record "Bank, placement to GDS" |
 | channels between banks | at most 12 um | 11.904 um between columns, 12 um between rows | `flow/tile/floorplan.tcl` |
 | routing layers | bank M1 to M6, top M1 to M7, power M8 and M9 | bank M2 to M6 signal, M6 supply pins; top M2 to M7 signal, M8 and M9 grid | the run record "Bank, placement to GDS", the run record "Tile to detailed route and sign-off" |
-| SLVT share | at most 25% | bank 8.8% routed, tile 9.6% routed | `make targets` on the sign-off run of the run record "Tile: the smaller leaf clusters routed, and the post-route repair on a database read back" |
+| SLVT share | at most 25% | bank 8.8% routed, tile 9.5% routed and repaired | `make targets` on the sign-off run of the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds" |
 | clock skew and insertion, bank | none stated | skew 57.6 ps, mean insertion 263 ps at SS | the run record "Bank, placement to GDS" |
-| clock skew and insertion, tile | none stated | skew 179.3 ps, insertion 693.3 ps at SS, from sign-off's report | `make targets`, the run record "Tile: the smaller leaf clusters routed, and the post-route repair on a database read back" |
-| static IR drop | at most 3% per rail, bank and top together | bank 0.37% and 0.37% (of its 0.75% share); top, sign-off's figure VDD 4.13% and VSS 4.18%, each at one node at a bank's centre (sums 4.50% and 4.56%, `make targets` fails), with every standard-cell node under 1.07% on the tile of `aa145b9`; the own check `make tile-ir`, each bank's current at the vias on its M6 pins: VDD 0.915%, VSS 1.600% (sums 1.283% and 1.974%), PASS | the run record "Tile: the smaller leaf clusters routed, and the post-route repair on a database read back" |
-| DRC, LVS | no class of error beyond a stock block's | bank clean; tile clean on the 448 windows that sign-off checks, LVS clean (metal and vias traced to the cells' pins), router check clean | the run record "Tile: the smaller leaf clusters routed, and the post-route repair on a database read back" |
+| clock skew and insertion, tile | none stated | skew 178.5 ps, insertion 693.3 ps at SS, from sign-off's report | `make targets`, the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds" |
+| static IR drop | at most 3% per rail, bank and top together | bank 0.37% and 0.37% (of its 0.75% share); top, sign-off's figure VDD 4.13% and VSS 4.18%, each at one node at a bank's centre (sums 4.50% and 4.56%, `make targets` fails), with every standard-cell node under 1.07% on the tile of `aa145b9`; the own check `make tile-ir`, each bank's current at the vias on its M6 pins: VDD 0.915%, VSS 1.600% (sums 1.283% and 1.974%), PASS | the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds" |
+| DRC, LVS | no class of error beyond a stock block's | bank clean; tile clean on the windows that sign-off checks, LVS clean (metal and vias traced to the cells' pins), router check clean | the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds" |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (tile); 27 of 30, 95% in control (bank) | `signoff run --only mutants` |
 | coverage | 90% lines and branches | 99.2% lines, 98.8% branches | `signoff run --only coverage` |
 
@@ -83,17 +85,16 @@ Closed:
   `signoff run signoff/bank.toml`, rebuilt from the sources of commit
   `6a80b6f`, gives SIGNOFF PASS, every check in both modes
   (the run record "Bank, placement to GDS").
-- The tile (revision A) is routed by the flow of commit `93b2fac`, with the
-  tree stage of `900a8e3`: global route overflow 216 against the layer
-  reserves, and the detailed router ended after four iterations with no
-  violation and no antenna violation. On that database, before any
-  post-route repair, `signoff run signoff/tile.toml` passes routing (no open
-  or short), DRC on the 448 windows that it draws, LVS, setup in both modes
-  at every corner (+19.3 ps), bench, coverage, mutants, gate simulation,
-  size, design, structure, crossings, equivalence with the synthesised
-  netlist and the RTL, placement, macros, grid, power (282.8 mW), corners,
-  parasitics, SDC, constrained endpoints, exceptions, levels and goals
-  (the run record "Tile: the smaller leaf clusters routed, and the post-route repair on a database read back"). The own check `make tile-ir` passes on it.
+- The tile (revision A) is routed and repaired by the flow of commit
+  `d4adea4`, with the tree stage of `900a8e3`: the detailed router ended
+  with no violation, and after one round of post-route repair in the same
+  session (387 new cells) again with none. On that database
+  `signoff run signoff/tile.toml` passes routing (no open or short), DRC,
+  LVS, bench, coverage, mutants, gate simulation, size, design, structure,
+  crossings, equivalence with the synthesised netlist and the RTL,
+  placement, macros, grid, power (282.86 mW), corners, parasitics, SDC,
+  constrained endpoints, exceptions, levels and goals
+  (the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds"). The own check `make tile-ir` passes on it.
 - The Murphi models of the credit link and the bank pipeline pass
   (`make model`), and the reference model and the generated cases agree
   (`make check-cases`).
@@ -118,28 +119,28 @@ Closed:
 
 Open (each sign-off miss stands in `signoff/pending` with its figure and cause):
 
-- Hold misses on the routed tile by 5.2 ps at FF (7 endpoints, the worst
-  `u_column2/bank_tst_cmp` into a scan input in `u_column3`) and by 2.3 ps
-  at SS and TT (`req_valid` into `u_req_in/pin_history[0]`), and slew
-  exceeds 320 ps at SS on 65 pins (worst 486.2 ps), inside
-  `u_bist/u_sequencer` and the columns: the routed wires, which the tree
-  stage's repair on placement estimates does not see. Three post-route
-  repairs have been tried (`flow/tile/eco.tcl`): with every net routed again
-  (routed clean, but hold -20.2 ps and 109 slew lines, as the repair's wires
-  moved; not adopted), and twice with the unchanged nets' wires kept on the
-  database read back, where this OpenROAD's router counted some 240,000
-  violations at 10% of its first iteration whatever guides it had (stopped,
-  the last on this database with 387 new cells).
-  A fourth repairs in the routing session instead, where the router keeps
-  what it drew (commit `d4adea4`): it routed clean (3,458, 45, 23, then 0
-  violations) and, in its own report, left hold at -23.8 ps on one endpoint
-  (`u_column3/column_log_data[22]`, the same as the first repair's worst),
-  setup at +3.7 ps and 20 slew lines; it has not been signed off.
-- Clock slew misses at TT on 13 of 8,308 clock pins (worst 77.35 ps, behind
-  four leaf drivers; 491 pins with the larger clusters before `900a8e3`),
-  and port skew at SS by 12.6 ps: `u_req_in/request[286]` is clocked
-  62.6 ps before the port registers' mean, since the tree builder hung it on
-  the request clock's first-level buffer rather than on a leaf.
+- Timing and slew on the routed and repaired tile: setup misses by 1.4 ps at
+  SS on `req_valid` into `u_bist/u_regs/clear`, hold by 23.8 ps at FF on
+  `u_column3/column_log_data[22]` into a scan input (through a slew buffer
+  that the repair added), and slew exceeds 320 ps at SS on 20 pins (65
+  before the repair). The repair stage had read the constraints before any
+  wire, so its port budgets counted from another register than sign-off's,
+  and one round cannot see the wires of the cells it adds. Four post-route
+  repairs have been tried (a second full route; twice on the database read
+  back, where this OpenROAD's router counted some 240,000 violations at 10%
+  of its first iteration and was stopped; one round in the routing session,
+  signed off here). The repair stage of commit `f980242` reads the
+  constraints after each extraction, as sign-off does, and repairs in two
+  rounds; its run on revision A has routed clean before its repair and is
+  not finished or signed off.
+- Clock slew misses at TT on 13 of 8,308 clock pins (worst 77.77 ps), and
+  port skew at SS by 12.0 ps on `u_req_in/request[286]`: the tree builder's
+  clusters are not held to the 40 um asked for (one BUFx8 leaf drove five
+  registers 80 um away), and single registers hung on first-level buffers.
+  The tree stage of commit `f980242` moves such registers to a leaf, or to a
+  new leaf beside them; on placement estimates no leaf then has a clock pin
+  over 50 ps at TT, and `request[286]` sits 27.8 ps from the port
+  registers' mean (the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds"). Not yet signed off.
 - IR drop. Sign-off's command hangs each bank's power on one node at the
   bank's centre (item marked `tool:`): VDD 4.13% and VSS 4.18% there, while
   every one of its 1,993,142 standard-cell nodes stays under 1.07%.
@@ -148,21 +149,20 @@ Open (each sign-off miss stands in `signoff/pending` with its figure and cause):
   pins, and passes on the routed tile: VDD 0.915% and VSS 1.600% (sums with
   the bank 1.283% and 1.974%), the worst at via landings of `u_bank3` and
   `u_bank0`.
-- The tile's clock tree: insertion 693.3 ps and skew 179.3 ps at SS
+- The tile's clock tree: insertion 693.3 ps and skew 178.5 ps at SS
   (`make targets`), over the specification's insertion target of about
   500 ps: the tree builder balances the clock gates' subtrees with chains of
-  delay buffers. Hold repair adds 4,828 buffers on A and 4,027 on B.
+  delay buffers. Hold repair adds 4,828 buffers on A with the tree stage of
+  `900a8e3`, 3,915 with that of `f980242`, and 3,854 on B.
 - Revision B is built through global route only. With the tree stage of
-  `900a8e3` it overflows by 184 with setup -88.5 ps on `u_req_in/queue_empty`
-  into the entry gates' enables, through a hold buffer that the tree stage's
-  hold repair puts on a net of seven loads. A setup repair that keeps the
-  hold buffers, then a second hold repair, gives +0.3 ps and 151 of overflow
-  there; it is not committed, since on revision A it costs overflow (216 to
-  254) and hold at the slow corner on placement estimates. On B 216 clock
-  pins exceed 60 ps at TT on placement estimates, most behind the entry
-  gates' leaves (the run record "Tile: the smaller leaf clusters routed, and the post-route repair on a database read back"). The pin comparison has not run on final
-  views; on grid-stage abstracts of the flow of `c0f7e35` it passed for
-  every pin.
+  `f980242` it overflows by 126 with setup -16.3 ps on `u_req_in/queue_empty`
+  (clocked at 922.8 ps at SS behind 21 delay buffers) into the entry gates'
+  enables (clocked at 631.3 ps), through two hold buffers: each hold repair
+  takes those enables to -86 to -108 ps and the setup repair after it
+  recovers them only part of the way, with or without a setup margin on the
+  hold repair or the enable paths kept from it (the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds"). The pin
+  comparison has not run on final views; on grid-stage abstracts of the flow
+  of `c0f7e35` it passed for every pin.
 - What is left of the global-route overflow lies at the arm's eastern edge,
   where the return register, the chain's last link and the signature
   register sit south of the return pins, and along the band's floor.
@@ -172,10 +172,9 @@ Open (each sign-off miss stands in `signoff/pending` with its figure and cause):
   Its cause has not been looked at (the run record "Tile: M3 supply straps,
   repeater rows, the clock tree's structure and the layer reserves, through
   global route").
-- Flat timing, the gate-level sequences, the scan shift simulation, the
-  views, the hand-off and the pin comparison have not been run on the routed
-  tiles of `a119526` or `93b2fac`; their figures are of the final databases
-  of `e71854b`.
+- The scan shift simulation and the pin comparison have not been run on the
+  routed and repaired tile; their figures are of the final databases of
+  `e71854b`. The views and the hand-off of revision A were built from it.
 - The top's own cell count, 26,197, is above the estimate of 18,000 (and
   under the ceiling). The request queue and the code stores take most of it.
 - Two weaknesses of the bench. At the specified clocks a START written over
@@ -207,7 +206,7 @@ OpenROAD, Verilator, KLayout, Python 3, and `rumur` for the protocol models
 | `make cases`, `make check-cases` | regenerate or check `tests/cases/` from `model/gen_cases.py` |
 | `make bench`, `make mutants` | the bench and the mutants through `signoff` |
 | `make bank`, `make tile`, `make tile-b` | each level to GDS and views, one database per stage under `build/` (`tile-b` is revision B, in `build/tile_b/`) |
-| `make -f flow/Makefile tile-eco` | post-route repair of the routed tile (slew, setup, hold on the extracted wires) and a second detailed route of four iterations; fill and views take this database (`TILE_FINAL_SOURCE=5_2_eco`) |
+| `make -f flow/Makefile tile-eco` | the detailed route of the global route's database and, in the same session, up to two rounds of post-route repair (slew, setup, hold on the extracted wires), each followed by a detailed route of the changed nets; fill and views take this database (`TILE_FINAL_SOURCE=5_2_eco`) |
 | `make -k signoff` | both levels from their sources, each level's full `signoff run`, then the own checks (hours) |
 | `make scan-sim`, `make xsim`, `make gate-tests`, `make flat-timing`, `make targets`, `make targets-b`, `make tile-ir`, `make pin-compare` | the own checks, below |
 | `make bank-picture`, `make tile-picture` | layout pictures of the placed databases |
@@ -272,8 +271,9 @@ them to the targets that `signoff` does not judge: bank utilization (54%
 within 2 points), channel widths and the notch keep-out, routing layers, the
 SLVT share, clock skew and insertion (reported), read latency from the gate
 simulation logs, and the sum of both levels' IR drop per rail. On the routed
-bank and tile every target passes but the IR-drop sum, which fails on the
-tile's figure (VDD 6.139%, VSS 7.558% against 3%; see the IR row above).
+bank and the routed and repaired tile every target passes but the IR-drop
+sum, which fails on the tile's figure (VDD 4.499%, VSS 4.559% against 3%;
+see the IR row above).
 
 `make tile-ir` stands in for sign-off's IR item on the tile, which loads each
 bank at one node. OpenROAD's PSM writes each rail's grid of the final
