@@ -10,10 +10,11 @@ specified in the interface document (Sugarberry-MBIST interface), and these
 notes give only what the chip needs beyond it.
 
 Figures of the built tile come from revision A's final database, the one that
-is handed over. It was repaired after routing, routed again and judged by one
-full sign-off run (run record "Tile: post-route repair with four
-detailed-route iterations, and sign-off on it", section Sign-off). That run
-ends open on routing, DRC, LVS, IR drop and slew, so the tile is not signed
+is handed over: routed, repaired after routing in the routing session, routed
+again and judged by one full sign-off run (run record "Tile: the repaired
+tile signed off, stray clock sinks, and repair in rounds", section Sign-off of
+the repaired tile). That run ends open on setup (1.4 ps on one port path),
+hold, clock slew and port skew, slew and IR drop, so the tile is not signed
 off. The bank is signed off. Revision B is built through global route only and
 has no figures of its own yet.
 
@@ -181,24 +182,25 @@ tree of its own behind its ``clk`` pin, with a mean insertion of 263 ps at SS
      - TT
      - FF
    * - ``clk`` insertion delay
-     - 679.7 ps
-     - 494.7 ps
-     - 391.0 ps
+     - 693.3 ps
+     - 502.3 ps
+     - 395.3 ps
    * - ``hclk`` insertion delay
-     - 77.7 ps
-     - 54.6 ps
-     - 42.2 ps
+     - 80.8 ps
+     - 56.4 ps
+     - 43.1 ps
 
-The same run gives a ``clk`` skew of 104.9 ps over the top's registers, a
-port skew of 37.1 ps and a worst clock-pin slew of 24.7 ps at TT.
+The same run gives a ``clk`` skew of 178.5 ps over the top's registers, a
+port skew of 62.0 ps (over its 50 ps limit, on one request register) and a
+worst clock-pin slew of 77.8 ps at TT (over its 60 ps limit on 13 pins).
 
 The port budgets count from the mean clock arrival at the tile's port
 registers (Sugarberry-MBIST specification, Timing budgets). The chip's tree
-must therefore deliver ``clk`` to the tile's pin about 680 ps (SS) ahead of
+must therefore deliver ``clk`` to the tile's pin about 690 ps (SS) ahead of
 the tag pipeline's link registers, so that both sides of the link are clocked
 together. The Liberty views carry the insertion delay in their arcs, with the
-tile's clocks propagated. For example, the SS view gives 895 ps from ``clk``
-to ``ret_valid`` at the smallest load. A chip that times the tile by its views
+tile's clocks propagated. For example, the SS view gives 894 ps (fall) and
+907 ps (rise) from ``clk`` to ``ret_valid`` at the smallest load. A chip that times the tile by its views
 therefore adds nothing for the tile's tree, and a chip whose tree is built to
 latency targets takes the figures above.
 
@@ -411,23 +413,19 @@ banks in array test, split 0.75% in the bank and 2.25% at the top because the
 two drops add. The drop in the chip grid above the farms is outside this
 budget.
 
-- The final database handed over today was built with the first grid, whose
-  farms were centred at (25 + 50i, 25 + 50j) um for VDD and
-  (50 + 50i, 50 + 50j) um for VSS, 64 VDD and 62 VSS in all, with two straps
-  4 um either side of each centre. The farm tables in the sign-off
-  configurations already follow the current flow, so the hand-off and the
-  farm tables agree again only once the tile is routed with the current grid.
+- The final database handed over today is built with the current grid, so
+  its farms are those above and agree with the farm tables of the sign-off
+  configurations.
 - The bank's own drop is 0.37% on each rail, against its 0.75% (run record
   "Bank, placement to GDS").
-- The top's drop is open. Sign-off loads each bank at one node and reads VDD
-  5.77% and VSS 7.18%. With each bank's current drawn evenly at the vias on
-  its M6 supply pins, the project's own check reads VDD 4.01% and VSS 15.35%
-  (run record "Tile: static IR drop with the banks' current at their M6 pins",
-  section Result). The current flow's grid reads VDD 0.915% and VSS 1.600%
-  by the same check on its placed database, not yet routed (run record
-  "Tile: a supply grid sized for its current, pins clear of the straps").
+- The top's drop on sign-off's item stays open: sign-off loads each bank at
+  one node at its centre and reads VDD 4.13% and VSS 4.18% there. With each
+  bank's current drawn evenly at the vias on its M6 supply pins, the
+  project's own check reads VDD 0.915% and VSS 1.600% on the handed-over
+  database, within the 2.25% (run record "Tile: the repaired tile signed
+  off, stray clock sinks, and repair in rounds").
 
-The tile draws 283.3 mW on the march run in that sign-off run, 275.6 mW of it
+The tile draws 282.9 mW on the march run in that sign-off run, 275.6 mW of it
 in the eight banks. The SRAMs are taken at 4 mW for each 256x64 macro and 2 mW
 for each 256x32, 144 mW for the tile.
 

@@ -229,3 +229,44 @@ threads beside the sign-off run above: the detailed router ended with no
 violation (4,906, 377, 89, then 0) in 6,540 s, and the repair rounds were
 running when this was written.
 
+
+Own checks on the repaired tile
+-------------------------------
+
+``make gate-tests TILE_REVISION=A`` on the repaired tile's final netlist
+(``build/tile/6_final.v``, written by the final stage above) with the
+bank's final netlist in all eight places, beside the sign-off run::
+
+    tile build/tile/6_final.v, bank build/bank/views/sb_bank.v in all 8 places
+    build 2960 s
+    march    pass     8561 cycles    2470 s  march_cycles 2567
+    func     pass    13089 cycles    3029 s
+    stream   pass     7112 cycles    1880 s  link_accesses_per_kcycle 1000.0
+    gate-tests: PASS, 3 of 3 tests pass
+
+The cycle counts equal those on the final netlist of ``e71854b`` (the run
+record "Gate-level test sequences on the final netlists").
+
+``make flat-timing TILE_SIGNOFF=build/signoff/tile_e3`` (the sign-off run
+above) links the tile's netlist with the bank's in all eight places::
+
+    mode   corner check    worst_ns     tns_ns  verdict
+    func   SS     setup     -0.0014    -0.0014  FAIL
+    shift  SS     setup      0.3715     0.0000  PASS
+    func   FF     hold      -0.0238    -0.0238  FAIL
+    shift  FF     hold      -0.0238    -0.0238  FAIL
+
+Both misses are the tile's own, as in its sign-off: setup on ``req_valid``
+into ``u_bist/u_regs/clear`` and hold on the scan input of
+``u_column3/bank_req_data[236]``. The port budgets count from the same
+registers as in sign-off (``u_column1/bank_req_be[29]`` at SS,
+``u_column3/column_ret_data[129]`` at FF). Across the bank boundary the
+worst setup path has +167.8 ps (``u_bist/u_regs/quiet[10]`` into a scan
+input of ``u_bank7``) and the worst hold path +1.9 ps (``u_column2`` into
+``u_bank2/in_data[61]``).
+
+``make -f flow/Makefile bank-handoff tile-handoff`` wrote the hand-off of
+the bank and of revision A from these databases (``build/handoff``; 726
+pins in the pin file: 303 on the notch's south edge, 266 on its west edge
+and 157 on the tile's west edge). The scan shift simulation and the pin
+comparison were not run on them.

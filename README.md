@@ -51,7 +51,7 @@ simulation and pin comparison are from the final databases of commit
 | core clock, bank | 1.0 GHz, SS | setup +2.5 ps, hold +5.3 ps (FF), extracted | the run record "Bank, placement to GDS" |
 | core clock, tile | 1.0 GHz, SS | not met: setup -1.4 ps at SS on `req_valid` into `u_bist/u_regs/clear` (1 endpoint; +19.3 ps before the repair), hold -23.8 ps at FF and -1.6 ps at TT on one scan input in `u_column3` (7 endpoints at -5.2 ps before the repair) | the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds" |
 | fabric clock | 500 MHz | met at placement, crossings over 600 ps inside their 1 ns bound | the run record "Tile placement, revision A" |
-| flat timing across both levels | setup and hold met | met: func setup +14.1 ps at SS, hold +2.2 ps at FF (both inside the banks), port paths +23.6 ps and +11.6 ps, shift setup +427.3 ps, with the port budgets counted from the top's registers as in sign-off | the run record "Flat timing: port budgets against the top's clock arrival" |
+| flat timing across both levels | setup and hold met | not met on the routed and repaired tile: func setup -1.4 ps at SS and hold -23.8 ps at FF, both the tile's own misses of its sign-off; across the bank boundary setup +167.8 ps and hold +1.9 ps, with the port budgets counted from the same registers as in sign-off | the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds" |
 | ten-pass March C- | at most 2,700 cycles | 2,567 | bench `+test=march` |
 | link throughput | at least 995 accesses per 1,000 cycles | 1,000 | bench `+test=stream` |
 | read latency | at most 9 cycles | 8, checked on every read | bench, all runs; `make targets` |
@@ -101,15 +101,16 @@ Closed:
 - The scan shift simulation passes every chain of both final netlists (4 bank
   chains; the tile's 16 chains with the eight bank netlists inside, in 1,305 s).
   The four-state simulation passes. The bench's march, func and stream runs
-  pass on the tile's final netlist with the bank's final netlist in all eight
-  places (`make gate-tests`). Each own check has been seen to fail on a bad
-  input.
+  pass on the routed and repaired tile's final netlist with the bank's final
+  netlist in all eight places (`make gate-tests`, the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds"). Each own
+  check has been seen to fail on a bad input.
 - RTL freeze, with the tile outline derived from the routed bank and the
   band's measured wiring (`doc/spec.rst`, RTL freeze and outline). The
   outline is a locked goal of both levels, and `signoff lock` passes.
-- Flat timing across both levels passes on the repaired tile, with the port
-  budgets counted from the top's own registers as in the tile's sign-off
-  (the run record "Flat timing: port budgets against the top's clock arrival").
+- Flat timing across both levels, with the port budgets counted from the
+  same registers as in the tile's sign-off, finds no miss across a bank
+  boundary on the routed and repaired tile (worst setup +167.8 ps, hold
+  +1.9 ps); it fails on the tile's own two misses of its sign-off (the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds").
 - `make handoff` builds the hand-off views of the bank and of revision A from
   their final databases, and fails for revision B, which has none yet.
 - Revision B is a switch of the same flow (`make tile-b`) with its own
@@ -238,7 +239,9 @@ bank's final netlist in all eight places, in Verilator with the kit's cell
 models and run-time copies of the kit's SRAM models with the write
 corrected. On revision A's final netlist all three pass (march 2,567 cycles,
 stream 1,000 accesses per 1,000 cycles), after a 76-minute build and 124
-minutes of runs (the run record "Gate-level test sequences on the final netlists"). With `ret_data[5]` tied low in a
+minutes of runs (the run record "Gate-level test sequences on the final netlists"), and on the routed and repaired
+tile's final netlist again with the same cycle counts, after a 49-minute
+build and 123 minutes of runs (the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds"). With `ret_data[5]` tied low in a
 copy of the tile netlist, the stream run fails from edge 573.
 
 `make xsim` simulates the RTL with the kit's SRAM models, whose contents start
@@ -264,7 +267,10 @@ the tile's sign-off run reads, because the kit's own views carry a condition
 on the gate's enabled arc that stops `clk` at every gate in shift mode. On
 the repaired tile every session passes (func setup +14.1 ps at SS, hold
 +2.2 ps at FF, port paths +23.6 ps and +11.6 ps), in 50 minutes with two
-sessions side by side (the run record "Flat timing: port budgets against the top's clock arrival").
+sessions side by side (the run record "Flat timing: port budgets against the top's clock arrival"). On the
+routed and repaired tile it fails with the tile's sign-off on its own two
+misses (func setup -1.4 ps at SS on `req_valid`, hold -23.8 ps at FF on a
+scan input), and finds none across a bank boundary (the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds").
 
 `make targets` reads the databases and both levels' sign-off reports and holds
 them to the targets that `signoff` does not judge: bank utilization (54%
