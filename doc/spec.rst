@@ -516,8 +516,12 @@ Clock tree
 ~~~~~~~~~~
 
 The tree starts at ``clk`` on the notch's west edge. The tree builder clusters
-the top's registers into leaf groups of at most 30 sinks within 60 um and
-gives each clock gate a subtree of its own. Each bank's clock pin has a BUFx12f
+the top's registers into leaf groups of at most 20 sinks within 40 um, each
+on a BUFx12f, and gives each clock gate a subtree of its own. It does not
+hold its clusters to that diameter, so after it a register on a net that also
+drives clock buffers moves to the nearest leaf below that net, and registers
+and clock gates more than 30 um from their leaf or delay buffer get a new
+buffer of the same kind beside them, fed from the same net. Each bank's clock pin has a BUFx12f
 of its own on the band's floor straight above it, and a row-0 bank's pin is
 reached from there by a 0.16 um M7 wire over the row-1 bank.
 
@@ -558,7 +562,10 @@ budget counts from the mean arrival, but the gate is clocked at the head of
 its own subtree, about 200 ps before the registers behind it. While that
 enable misses setup at SS after the tree, a BUFx4 delay buffer goes ahead of
 the gate's clock pin, at most two; the registers behind the gate move as
-much, and hold repair takes up what that costs on the request inputs.
+much, and hold repair takes up what that costs on the request inputs. After
+the setup repair that follows the hold repair, every other clock gate whose
+enable has less than 10 ps of setup slack at SS takes such a buffer too, at
+most three.
 
 The port budgets count from the mean arrival at the top's registers (Timing
 budgets, below), so every register on a port path must stay close to that
@@ -570,9 +577,11 @@ arrival at the top's registers is 763 ps at SS on revision A and 861 ps on
 revision B in the run record "Tile: the return OR chain kept through
 synthesis, and the request gate's clock", since the tree builder balances the
 clock gates' subtrees against the free registers with chains of delay
-buffers. Sign-off also holds every clock pin to a 60 ps slew at TT, which the
-leaf clusters of 30 sinks on a BUFx8 break on 491 of 8,308 pins (the same
-run record).
+buffers. Sign-off also holds every clock pin to a 60 ps slew at TT, which
+leaf clusters of 30 sinks on a BUFx8 broke on 491 of 8,308 pins (the same
+run record), clusters of 20 on 13 pins, and clusters of 20 with the stray
+sinks moved on 5 pins of the routed tile, before sign-off (run record "Tile:
+the repaired tile signed off, stray clock sinks, and repair in rounds").
 
 Test modes
 ----------

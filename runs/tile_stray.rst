@@ -203,8 +203,96 @@ the hold repair with a setup margin of 20 ps (scratch ``k3``: -86.2 ps after
 the hold repair, -11.7 ps at the stage's end), and with every net on each
 gate's ten worst enable paths within 40 ps of failing marked dont-touch
 during the hold repair (scratch ``k4``: 87 to 89 nets, -108.0 ps after the
-hold repair, -4.8 ps at the stage's end). Neither is committed; the cause on
-revision B stays open (the ``targets-b`` row).
+hold repair, -4.8 ps at the stage's end). The two hold buffers are not there
+for the gates: the gating hold check at ``g_entry[0]``'s enable has
++134.6 ps at FF (from ``u_req_in/write_ptr[1]``), and ``hold17434`` drives
+only ``hold14446``, which feeds a BUFx6f of 29 loads behind
+``queue_empty``, so they serve some of those loads and sit on the shared
+trunk. A third trial (scratch ``k5``) delayed each clock gate whose enable
+had under 10 ps of setup after the setup repair that follows hold, as the
+request gate's step does: on B four entry gates and five code-store word
+gates took one BUFx4 each, on A 21 word gates, and the enables reached +30
+to +40 ps, but the second hold repair then added 295 buffers on B (28 on A)
+and took the four other entry gates to -16.5 to -30.9 ps and two of the delayed ones to -8.8 and -7.5 ps; A read setup +2.5 ps, hold
++12.4 ps and 214 overflow at global route. None of the three is committed;
+the cause on revision B stays open (the ``targets-b`` row).
+
+Leaf buffers and gate clocks
+----------------------------
+
+Revision A's route with the tree stage of ``f980242`` (below) read, before
+its repair, five clock pins over 60 ps at TT, worst 61.6 ps, all behind
+``clkbuf_leaf_3_u_req_in/g_entry[2].entry_clk``, a BUFx8 with 20 sinks
+within 30 um (extracted by the stage's rules, only the typical corner
+loaded). Against 13 pins and 77.8 ps on the tree of ``900a8e3``, the stray
+repair leaves the leaf drive itself. Two more tree stages were judged at
+global route from the same placed databases (scratch ``k6`` and ``k7``);
+``k6`` is committed as the tree stage of the next commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A, ``f980242`` (``k2``)
+     - A, gate clocks and BUFx12f leaves (``k6``)
+     - A, BUFx12f leaves only (``k7``)
+     - B, ``k6``
+     - B, ``k7``
+   * - clock drivers with a pin over 40 ps at TT, placement estimates
+     - 69
+     - 1 (46.2 ps, a code-store word clock's first-level buffer)
+     - not measured
+     - not measured
+     - not measured
+   * - port registers against the all-register mean at SS, placement estimates
+     - -21.0 to +62.9 ps, 125 over 50 ps
+     - -7.0 to +36.6 ps, none over 50 ps
+     - not measured
+     - not measured
+     - not measured
+   * - gate clock delay buffers
+     - none
+     - 9 (five code-store word gates, four entry gates)
+     - none
+     - 2 (two entry gates)
+     - none
+   * - hold buffers
+     - 3,915 and 0
+     - 4,241 and 370
+     - 4,241 and 0
+     - 5,370 and 151
+     - 5,370 and 1
+   * - setup at global route (ps)
+     - -2.1
+     - -1.2
+     - -1.2
+     - -27.4
+     - -28.8
+   * - hold at global route (ps)
+     - +4.2 (constraints read before the wires)
+     - +10.3
+     - +11.5
+     - +11.0
+     - +11.4
+   * - global-route overflow
+     - 175
+     - 195
+     - 236
+     - 125
+     - 152
+
+(the placement-estimate figures on the tree of ``900a8e3`` are not
+comparable with the routed ones: there the estimate had 13 drivers over
+50 ps against 13 pins over 60 ps routed, and here 0 over 50 ps against 5
+routed.) With BUFx12f leaves the port registers sit within -7 to +37 ps of
+the mean arrival on placement estimates, where the BUFx8 leaves left 125 of
+them more than 50 ps away, and the one driver over 40 ps is not a leaf.
+The gate-clock step of ``k5`` (above) goes with it: on A it delays nine
+gates, and that run reads 41 less overflow than the leaves alone, for 370
+more hold buffers; on B it does not close the entry gates. The tree builder
+answers each change with a different tree (the first hold repair's buffers
+went from 3,915 to 4,241 on A and from 3,854 to 5,370 on B with the leaf
+buffer alone), so these comparisons are of single runs.
 
 Repair in rounds
 ----------------
@@ -268,5 +356,16 @@ input of ``u_bank7``) and the worst hold path +1.9 ps (``u_column2`` into
 ``make -f flow/Makefile bank-handoff tile-handoff`` wrote the hand-off of
 the bank and of revision A from these databases (``build/handoff``; 726
 pins in the pin file: 303 on the notch's south edge, 266 on its west edge
-and 157 on the tile's west edge). The scan shift simulation and the pin
-comparison were not run on them.
+and 157 on the tile's west edge). ``make scan-sim`` on the repaired tile's views (``build/tile/views/sb_tile.v``)
+and the bank's::
+
+    bank: 4 of 4 chains pass, 84 s (5 s to compile)
+    tile chain  0  clk    2399 flops  pass
+    ...
+    tile chain 13  clk    2654 flops  pass
+    tile chain 14  clk    2654 flops  pass
+    tile chain 15  hclk     93 flops  pass
+    tile: 16 of 16 chains pass, 1721 s (40 s to compile)
+    scan-sim: PASS
+
+The pin comparison was not run: revision B has no final views.

@@ -18,7 +18,11 @@ set block [ord::get_db_block]
 # The leaf clusters take at most 20 sinks within 40 um. With 30 sinks within 60 um a BUFx8 leaf
 # drove its cluster so slowly that sign-off found 491 of 8,308 clock pins over its 60 ps slew
 # limit at TT on the routed tile; with 20 within 40 um, 9 clock pins were over it at TT on
-# placement estimates at global route, against 848 with the larger clusters.
+# placement estimates at global route, against 848 with the larger clusters. Each leaf is a
+# BUFx12f: with BUFx8 leaves, and the stray sinks below repaired, five pins behind one leaf of
+# 20 sinks still read 61.6 ps at TT on the routed wires of revision A, and 69 clock drivers had
+# a pin over 40 ps at TT on placement estimates at global route; with BUFx12f leaves one did,
+# not a leaf (46.2 ps).
 #
 # The repeater rows between the bank rows take no clock buffer: the tree builder put the row-0
 # banks' subtree there, on the way to their pins, which delayed their clock. The rows are
@@ -36,7 +40,7 @@ foreach inst [$block getInsts] {
 sta::set_cmd_scene [sta::find_scene fast]
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 40 -sink_clustering_buffer BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -root_buf BUFx12f_ASAP7_75t_R
 sta::set_cmd_scene [sta::find_scene slow]
@@ -370,6 +374,9 @@ report_worst_slack -max -digits 1
 set gate u_req_in/u_request_gate/u_icg
 proc gate_enable_slack {gate} {
   set path [find_timing_paths -to [get_pins $gate/ENA] -path_delay max]
+  if {$path eq ""} {
+    return 1e9
+  }
   return [expr {[get_property $path slack] * 1.0}]
 }
 set gate_buffers 0
@@ -417,6 +424,52 @@ report_worst_slack -max -digits 1
 # post-route repair on a database read back").
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
 report_worst_slack -max -digits 1
+
+# GATE CLOCKS
+# What the setup repair leaves on a clock gate's enable comes from skew: on revision B,
+# u_req_in/queue_empty is clocked at 922.8 ps at SS, behind the delay buffers that balance the
+# top's registers against the banks' insertion, and the entry gates that it enables at 631.3 ps,
+# at the head of their own subtrees. As for the request gate above, a BUFx4 goes ahead of each
+# gate's clock pin while its enable has less than gate_margin of setup slack, at most three
+# times a gate. The margin is for the second hold repair below, which cost those enables 10 ps.
+set gate_margin 10.0
+set gate_clock_buffers 0
+foreach inst [get_cells -hierarchical *] {
+  if {![string match ICG* [get_property $inst ref_name]]} continue
+  set name [get_full_name $inst]
+  if {$name eq $gate} continue
+  set before [gate_enable_slack $name]
+  set slack $before
+  set steps 0
+  while {$slack < $gate_margin && $steps < 3} {
+    lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $name/CLK] \
+      -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 0.27}]] \
+      -buffer_name gate_clock_delay_${gate_clock_buffers} -net_name gate_clock_delay_${gate_clock_buffers}
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name/CLK]] \
+      -filter "direction == output"]]
+    foreach iterm [[sta::sta_to_db_inst $driver] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { $net setSigType CLOCK }
+    }
+    estimate_parasitics -placement
+    incr steps
+    incr gate_clock_buffers
+    set slack [gate_enable_slack $name]
+  }
+  if {$steps} {
+    puts [format "gate clock: %s enable setup slack %.1f ps, %.1f ps after %d delay buffers" $name $before $slack $steps]
+  }
+}
+puts "gate clock delay buffers: $gate_clock_buffers"
+if {$gate_clock_buffers} {
+  detailed_placement
+  read_sdc $::env(PROJECT_ROOT)/flow/constraints/tile/func.sdc
+  estimate_parasitics -placement
+  repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
+  report_worst_slack -max -digits 1
+}
+
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]

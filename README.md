@@ -41,10 +41,10 @@ scan input, clock slew at TT on 13 of 8,308 clock pins and port skew at SS
 by 12.0 ps on one register, slew at SS on 20 pins, and IR drop stays open on
 the command's one node a bank. The tree and repair stages of commit
 `f980242` address the clock and repair misses; revision A is being routed
-with them and is not signed off. Flat timing, the gate-level sequences and
-the hand-off views are of this database where they say so; the scan shift
-simulation and pin comparison are from the final databases of commit
-`e71854b`. Revision B is built through global route only.
+with them and is not signed off. Flat timing, the gate-level sequences, the
+scan shift simulation and the hand-off views are of this database; the pin
+comparison has run only on grid-stage abstracts. Revision B is built
+through global route only.
 
 | target | requirement | measured | where |
 |---|---|---|---|
@@ -99,7 +99,8 @@ Closed:
   (`make model`), and the reference model and the generated cases agree
   (`make check-cases`).
 - The scan shift simulation passes every chain of both final netlists (4 bank
-  chains; the tile's 16 chains with the eight bank netlists inside, in 1,305 s).
+  chains; the routed and repaired tile's 16 chains with the eight bank
+  netlists inside, in 1,721 s; the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds").
   The four-state simulation passes. The bench's march, func and stream runs
   pass on the routed and repaired tile's final netlist with the bank's final
   netlist in all eight places (`make gate-tests`, the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds"). Each own
@@ -173,9 +174,7 @@ Open (each sign-off miss stands in `signoff/pending` with its figure and cause):
   Its cause has not been looked at (the run record "Tile: M3 supply straps,
   repeater rows, the clock tree's structure and the layer reserves, through
   global route").
-- The scan shift simulation and the pin comparison have not been run on the
-  routed and repaired tile; their figures are of the final databases of
-  `e71854b`. The views and the hand-off of revision A were built from it.
+- The pin comparison has not been run on final views: revision B has none.
 - The top's own cell count, 26,197, is above the estimate of 18,000 (and
   under the ceiling). The request queue and the code stores take most of it.
 - Two weaknesses of the bench. At the specified clocks a START written over
@@ -231,7 +230,8 @@ must show the stream after exactly the length in the level's
 only QN. The cells are the kit's Verilog models, whose RVT bodies stand in for
 the L and SL cells, and the SRAMs are empty shells. On the bank's final netlist all 4 chains pass in
 54 s. On the tile's final netlist, with the bank's final netlist in all eight
-places, all 16 chains pass in 1,305 s (the run record "Tile to detailed route and sign-off").
+places, all 16 chains pass in 1,305 s (the run record "Tile to detailed route and sign-off"), and on the routed and
+repaired tile's in 1,721 s (the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds").
 
 `make gate-tests` (outside CI, hours) runs the bench's `+test=march`,
 `+test=func` and `+test=stream` on a revision's final tile netlist with the
