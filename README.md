@@ -140,9 +140,13 @@ Open (each sign-off miss stands in `signoff/pending` with its figure and cause):
   clusters are not held to the 40 um asked for (one BUFx8 leaf drove five
   registers 80 um away), and single registers hung on first-level buffers.
   The tree stage of commit `f980242` moves such registers to a leaf, or to a
-  new leaf beside them; on placement estimates no leaf then has a clock pin
-  over 50 ps at TT, and `request[286]` sits 27.8 ps from the port
-  registers' mean (the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds"). Not yet signed off.
+  new leaf beside them: routed, revision A then had 5 clock pins over 60 ps
+  at TT (worst 61.6 ps, behind one BUFx8 leaf of 20 sinks) before its
+  repair. The tree stage of commit `a14c346` also makes every leaf a BUFx12f
+  and delays clock gates whose enables keep little setup slack; judged at
+  global route only, one clock driver has a pin over 40 ps at TT on
+  placement estimates (69 before) and the port registers lie within -7 to
+  +37 ps of the mean arrival (the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds"). Neither is signed off.
 - IR drop. Sign-off's command hangs each bank's power on one node at the
   bank's centre (item marked `tool:`): VDD 4.13% and VSS 4.18% there, while
   every one of its 1,993,142 standard-cell nodes stays under 1.07%.
@@ -162,7 +166,8 @@ Open (each sign-off miss stands in `signoff/pending` with its figure and cause):
   enables (clocked at 631.3 ps), through two hold buffers: each hold repair
   takes those enables to -86 to -108 ps and the setup repair after it
   recovers them only part of the way, with or without a setup margin on the
-  hold repair or the enable paths kept from it (the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds"). The pin
+  hold repair or the enable paths kept from it, or the gates' clocks delayed
+  (with the tree stage of `a14c346`: setup -27.4 ps, overflow 125; the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds"). The pin
   comparison has not run on final views; on grid-stage abstracts of the flow
   of `c0f7e35` it passed for every pin.
 - What is left of the global-route overflow lies at the arm's eastern edge,
