@@ -311,12 +311,40 @@ route's extraction and routing only the changed nets, and stops early when a
 round changes nothing.
 
 Revision A with the tree stage and repair stage of ``f980242``, from the
-global-route database of scratch ``k2`` (the committed tree stage; the
-global-route stage's change after it touches only its report), at ten
-threads beside the sign-off run above: the detailed router ended with no
-violation (4,906, 377, 89, then 0) in 6,540 s, and the repair rounds were
-running when this was written.
+global-route database of scratch ``k2`` (the committed tree stage of that
+commit; the global-route stage's change touches only its report), at ten
+threads beside the sign-off run above (16,521 s in all, 31.2 GB peak). The
+stage's own reports, each after re-reading the constraints on the extracted
+wires:
 
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed, before repair
+     - after round 1
+     - after round 2
+   * - detailed-route violations by iteration
+     - 4,906, 377, 89, 0
+     - 3,457, 67, 27, 1, 1, 0 (328 new cells, 685 nets changed)
+     - 622, 5, 3, 0 (30 new cells, 61 nets changed)
+   * - setup at SS (ps)
+     - +8.1
+     - +22.1
+     - +21.2
+   * - hold at FF (ps)
+     - -10.1 (TNS -114.9)
+     - -23.4
+     - -3.2
+   * - slew lines over 320 ps
+     - 79
+     - 24
+     - 20 (worst 422.4 ps, ``u_column3/wire17547/A``)
+
+The second round took hold from -23.4 to -3.2 ps and kept setup, but the
+slew lines stay at 20, the worst on inputs of the repair's own ``wire``
+buffers. Fill, views and sign-off were not run on this database; it is
+superseded as a candidate by the tree stage of ``a14c346``, not yet routed.
 
 Own checks on the repaired tile
 -------------------------------
