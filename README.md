@@ -133,8 +133,9 @@ Open (each sign-off miss stands in `signoff/pending` with its figure and cause):
   of its first iteration and was stopped; one round in the routing session,
   signed off here). The repair stage of commit `f980242` reads the
   constraints after each extraction, as sign-off does, and repairs in two
-  rounds; its run on revision A has routed clean before its repair and is
-  not finished or signed off.
+  rounds; on revision A (tree stage of `f980242`) it routed clean after both
+  rounds, with hold -3.2 ps at FF, setup +21.2 ps and 20 slew lines in its
+  own report, and was not signed off.
 - Clock slew misses at TT on 13 of 8,308 clock pins (worst 77.77 ps), and
   port skew at SS by 12.0 ps on `u_req_in/request[286]`: the tree builder's
   clusters are not held to the 40 um asked for (one BUFx8 leaf drove five
