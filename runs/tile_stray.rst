@@ -397,3 +397,36 @@ and the bank's::
     scan-sim: PASS
 
 The pin comparison was not run: revision B has no final views.
+
+Rebuild on a new machine
+------------------------
+
+The build folder was lost with its machine, and with it every database
+above, the routed and repaired database of the two-round run among them
+(no picture of it had been drawn). From the committed sources of commit
+``d7e9827``:
+
+- ``make bank-views NUM_CORES=6``, 76 minutes, and
+  ``signoff run signoff/bank.toml -j 3`` on it: ``SIGNOFF PASS bank: 29
+  passed`` with setup +2.5 ps, hold +5.3 ps, 17,236 synthesised cells,
+  34.445 mW, as before.
+- Revision A (``NUM_CORES=7``) and revision B (``NUM_CORES=5``), side by
+  side, through global route with the tree stage of ``a14c346``. Stage
+  times, A and B: floorplan 31 and 31 s, grid 434 and 376 s, placement
+  1,031 and 1,011 s, tree 789 and 809 s, global route 180 and 221 s.
+
+The global-route figures repeat those of the scratch folder ``k6`` above
+exactly: A setup -1.2 ps, hold +10.3 ps, overflow 195, SLVT 9.5% of 37,651
+cells; B setup -27.4 ps (``u_req_in/queue_empty`` into the enable of
+``u_req_in/g_entry[1].u_entry_gate/u_icg``, whose clock passes 23 delay
+buffers behind ``clkbuf_0_clk``), hold +11.0 ps, overflow 125. Congestion
+maps: ``tile_rebuild_grt_congestion.png`` (A) and
+``tile_rebuild_b_grt_congestion.png`` (B). Neither was routed: the route and
+two-round repair take about four and a half hours, longer than was left.
+
+The repair stage now also writes, for each slew miss in its reports
+before and after each round, the round that made the cell and its driver,
+how far legalisation moved them, the driver's master and distance and the
+span of the net's pins, so that the last slew lines' cause can be read
+from the next routed run. The trace was run on the bank's final database
+with a tightened limit, not yet on a tile.

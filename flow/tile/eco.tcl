@@ -90,13 +90,19 @@ proc repair_round {round} {
 
   # LEGALISE THE NEW CELLS
   # Cells that kept their master are locked; new and resized ones find room around them.
+  global origin
   set locked {}
+  set moved {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $old_insts $name] && [dict get $old_insts $name] eq [[$inst getMaster] getName]
         && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    } else {
+      dict set moved $name [$inst getLocation]
+      dict set origin $name [expr {[dict exists $old_insts $name] ? "round $round resized" \
+        : "round $round new"}]
     }
   }
   detailed_placement
@@ -104,6 +110,29 @@ proc repair_round {round} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+
+  # How far legalisation took the new and resized cells from where the repair put them: a cell
+  # moved far lengthens the wires that the repair sized it for.
+  global displacement
+  set dbu [$block getDbUnitsPerMicron]
+  set far 0
+  set worst {}
+  dict for {name loc} $moved {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set d [expr {(abs($x - [lindex $loc 0]) + abs($y - [lindex $loc 1])) / double($dbu)}]
+    dict set displacement $name $d
+    if {$d > 2.0} {
+      incr far
+    }
+    lappend worst [list $name $d]
+  }
+  set worst [lsort -real -decreasing -index 1 $worst]
+  puts "post-route repair, round $round: [dict size $moved] new or resized cells legalised,\
+ $far moved over 2 um"
+  foreach item [lrange $worst 0 9] {
+    puts [format "  legalised %-50s moved %.2f um" {*}$item]
+  }
 
   set new_insts 0
   foreach inst [$block getInsts] {
@@ -164,7 +193,93 @@ proc repair_round {round} {
   return $changed
 }
 
+# WHERE THE SLEW MISSES COME FROM
+# For each pin in the final report's slew violations: which round made its cell and its net's
+# driver, how far legalisation moved them, the driver's master, the Manhattan distance from
+# driver to pin and the half perimeter of the net's pins. A diagnostic for the stage's log, not a check.
+proc inst_origin {name} {
+  global origin displacement
+  set text [expr {[dict exists $origin $name] ? [dict get $origin $name] : "before repair"}]
+  if {[dict exists $displacement $name]} {
+    append text [format ", legalised %.2f um" [dict get $displacement $name]]
+  }
+  return $text
+}
+
+proc slew_origins {stage} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set section ""
+  set pins {}
+  set unparsed 0
+  set f [open $::env(BUILD_DIR)/reports/${stage}_electrical.txt]
+  foreach line [split [read $f] "\n"] {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} {
+      set section $kind
+    } elseif {$section eq "slew" && [string match "*VIOLATED*" $line]} {
+      if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> pin limit slew slack]} {
+        dict set pins $pin $slew
+      } else {
+        incr unparsed
+      }
+    }
+  }
+  close $f
+  puts "$stage: [dict size $pins] slew violations traced, $unparsed lines not parsed"
+  dict for {pin slew} $pins {
+    set cut [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+      puts "  $pin slew $slew: not an instance pin"
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    # Half the perimeter of the box round the net's pins
+    set xs {}
+    set ys {}
+    foreach other [$net getITerms] {
+      lassign [$other getAvgXY] ok ox oy
+      if {$ok} {
+        lappend xs $ox
+        lappend ys $oy
+      }
+    }
+    set length [expr {$xs eq "" ? 0.0 : ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set fanout [expr {[llength [$net getITerms]] - 1}]
+    if {$driver eq ""} {
+      puts [format "  %s slew %s: cell %s (%s), net %s without a cell driver, pins span %.1f um" \
+        $pin $slew [[$inst getMaster] getName] [inst_origin [$inst getName]] [$net getName] $length]
+      continue
+    }
+    set dinst [$driver getInst]
+    lassign [$inst getLocation] x y
+    lassign [$dinst getLocation] dx dy
+    set distance [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]
+    puts [format "  %s slew %s: cell %s (%s); driver %s %s (%s); %.1f um apart, pins span %.1f um, fanout %d" \
+      $pin $slew [[$inst getMaster] getName] [inst_origin [$inst getName]] [$dinst getName] \
+      [[$dinst getMaster] getName] [inst_origin [$dinst getName]] $distance $length $fanout]
+  }
+}
+
+# A fault in the diagnostic is printed and leaves the stage to go on.
+proc trace_slew {stage} {
+  if {[catch {slew_origins $stage} message]} {
+    puts "$stage: slew trace failed: $message"
+  }
+}
+
+set origin {}
+set displacement {}
 extract_and_report 5_2_eco_before
+trace_slew 5_2_eco_before
 set rounds 2
 if {[info exists ::env(ECO_ROUTE_ROUNDS)] && $::env(ECO_ROUTE_ROUNDS) ne ""} {
   set rounds $::env(ECO_ROUTE_ROUNDS)
@@ -177,6 +292,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   if {$round < $rounds} {
     extract_and_report 5_2_eco_round$round
+    trace_slew 5_2_eco_round$round
   }
 }
 
@@ -184,3 +300,5 @@ write_db $::env(BUILD_DIR)/5_2_eco.odb
 
 # REPORTS
 extract_and_report 5_2_eco
+
+trace_slew 5_2_eco

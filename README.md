@@ -196,6 +196,14 @@ Open (each sign-off miss stands in `signoff/pending` with its figure and cause):
 - The fabric-reset case of the crossing (R15) shows only with real path
   delays: in zero-delay RTL simulation the crossing from before the fix also
   passes, so the bench's sweep does not prove it.
+- The build folder was lost with its machine. The bank was rebuilt and
+  passes sign-off again; both revisions were rebuilt through global route
+  with the tree stage of `a14c346`, repeating its figures (the run record
+  "Tile: the repaired tile signed off, stray clock sinks, and repair in
+  rounds", rebuild on a new machine). The routed databases, the sign-off
+  run's and the two-round run's, are gone and have not been routed again,
+  so flat timing, the gate-level sequences, the scan shift simulation and
+  the hand-off cannot be repeated until revision A is routed again.
 - The design is not signed off.
 
 ## Building and testing
