@@ -196,8 +196,9 @@ Open (each sign-off miss stands in `signoff/pending` with its figure and cause):
 - The fabric-reset case of the crossing (R15) shows only with real path
   delays: in zero-delay RTL simulation the crossing from before the fix also
   passes, so the bench's sweep does not prove it.
-- The build folder was lost with its machine. The bank was rebuilt and
-  passes sign-off again; both revisions were rebuilt through global route
+- The build folder was lost with its machine. The bank was rebuilt from
+  the sources of commit `d7e9827` and passes sign-off again (SIGNOFF PASS,
+  29 passed, same figures); both revisions were rebuilt through global route
   with the tree stage of `a14c346`, repeating its figures (the run record
   "Tile: the repaired tile signed off, stray clock sinks, and repair in
   rounds", rebuild on a new machine). The routed databases, the sign-off
