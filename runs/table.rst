@@ -430,3 +430,33 @@ flow's own figure on placement estimates.
      - not reached
      - not counted
      - ``tile_stray.rst``
+   * - tile, hold buffers off the entry gates' enables (this record's tree stage)
+     - tile
+     - global route
+     - +3.6
+     - 0.0
+     - +8.9
+     - 195
+     - not reached
+     - not counted
+     - ``tile_bypass.rst``
+   * - tile revision B, same tree stage
+     - tile B
+     - global route
+     - +4.9
+     - 0.0
+     - +11.0
+     - 130
+     - not reached
+     - not counted
+     - ``tile_bypass.rst``
+   * - tile, routed with the tree stage of ``a14c346``, one repair round (the stage's own report)
+     - tile
+     - detailed route, repair round 1 of 2
+     - +24.1
+     - 0.0
+     - +9.2
+     - none (router)
+     - not run
+     - not counted
+     - ``tile_bypass.rst``

@@ -434,33 +434,40 @@ report_worst_slack -max -digits 1
 # times a gate. The margin is for the second hold repair below, which cost those enables 10 ps.
 set gate_margin 10.0
 set gate_clock_buffers 0
-foreach inst [get_cells -hierarchical *] {
-  if {![string match ICG* [get_property $inst ref_name]]} continue
-  set name [get_full_name $inst]
-  if {$name eq $gate} continue
-  set before [gate_enable_slack $name]
-  set slack $before
-  set steps 0
-  while {$slack < $gate_margin && $steps < 3} {
-    lassign [[sta::sta_to_db_inst $inst] getLocation] x y
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $name/CLK] \
-      -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 0.27}]] \
-      -buffer_name gate_clock_delay_${gate_clock_buffers} -net_name gate_clock_delay_${gate_clock_buffers}
-    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name/CLK]] \
-      -filter "direction == output"]]
-    foreach iterm [[sta::sta_to_db_inst $driver] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { $net setSigType CLOCK }
+proc delay_gate_clocks {margin} {
+  global gate gate_clock_buffers
+  set added 0
+  foreach inst [get_cells -hierarchical *] {
+    if {![string match ICG* [get_property $inst ref_name]]} continue
+    set name [get_full_name $inst]
+    if {$name eq $gate} continue
+    set before [gate_enable_slack $name]
+    set slack $before
+    set steps 0
+    while {$slack < $margin && $steps < 3} {
+      lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $name/CLK] \
+        -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 0.27}]] \
+        -buffer_name gate_clock_delay_${gate_clock_buffers} -net_name gate_clock_delay_${gate_clock_buffers}
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name/CLK]] \
+        -filter "direction == output"]]
+      foreach iterm [[sta::sta_to_db_inst $driver] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { $net setSigType CLOCK }
+      }
+      estimate_parasitics -placement
+      incr steps
+      incr gate_clock_buffers
+      incr added
+      set slack [gate_enable_slack $name]
     }
-    estimate_parasitics -placement
-    incr steps
-    incr gate_clock_buffers
-    set slack [gate_enable_slack $name]
+    if {$steps} {
+      puts [format "gate clock: %s enable setup slack %.1f ps, %.1f ps after %d delay buffers" $name $before $slack $steps]
+    }
   }
-  if {$steps} {
-    puts [format "gate clock: %s enable setup slack %.1f ps, %.1f ps after %d delay buffers" $name $before $slack $steps]
-  }
+  return $added
 }
+delay_gate_clocks $gate_margin
 puts "gate clock delay buffers: $gate_clock_buffers"
 if {$gate_clock_buffers} {
   detailed_placement
@@ -474,6 +481,160 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_worst_slack -max -digits 1
+
+# HOLD BUFFERS OFF SETUP PATHS
+# The hold repair drives a whole net's loads from its buffer where only some of them need the
+# delay. On revision B with the tree stage of commit a14c346, u_req_in/queue_empty's inverter
+# drove two hold buffers in series (78 ps at SS), put there for one OR5 on the way to
+# u_issue/issue_data[6] (hold +26.8 ps at FF behind them), and behind them the BUFx5 that feeds
+# the entry gates' enables, whose hold slack was +53.3 ps and setup -27.4 ps at global route.
+# Each load of a hold buffer with less than bypass_setup of setup slack in the func mode is
+# moved to the buffer's input net, and moved back unless its hold slack is then still at least
+# bypass_hold, judged with scan enable and test mode free as in the hold repair, so that shift
+# paths count too, and its setup slack has grown. The loads move in batches, one parasitic
+# estimate a batch: with one estimate a move the stage took 2,499 s at three threads on
+# revision B, against 835 s at five without the step.
+# Loads that read less than bypass_floor are left alone. On revision B the loads of the request
+# inputs' hold buffers read -1,377 to -1,661 ps of setup slack through get_property in the func
+# mode, against a worst setup slack of tens of ps in the stage's own report; what the property
+# reports there is not understood.
+set bypass_setup 10.0
+set bypass_hold 10.0
+set bypass_floor -200.0
+proc sta_pin {iterm} {
+  return [get_pins -quiet [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+proc bypass_hold_buffers {} {
+  global bypass_setup bypass_hold bypass_floor
+  set block [ord::get_db_block]
+  set bypassed 0
+  set kept 0
+  set refused {}
+  set pass 0
+  while {$pass < 4} {
+    incr pass
+    # Candidates: setup in the func mode
+    set moves {}
+    foreach inst [$block getInsts] {
+      if {![regexp {(^|/)hold[0-9]+$} [$inst getName]]} continue
+      set in [$inst findITerm A]
+      set out [$inst findITerm Y]
+      if {$in eq "NULL" || $out eq "NULL" || [$in getNet] eq "NULL" || [$out getNet] eq "NULL"} continue
+      foreach load [[$out getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set pin [sta_pin $load]
+        if {$pin eq "" || [dict exists $refused [get_full_name $pin]]} continue
+        set setup [get_property $pin slack_max]
+        if {$setup < $bypass_setup && $setup > $bypass_floor} {
+          lappend moves [list $load $pin $inst [$in getNet] [$out getNet] $setup]
+        }
+      }
+    }
+    if {![llength $moves]} break
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set holds {}
+    foreach move $moves {
+      lassign $move load pin
+      lappend holds [get_property $pin slack_min]
+    }
+    foreach move $moves {
+      lassign $move load pin inst in_net
+      $load disconnect
+      $load connect $in_net
+    }
+    estimate_parasitics -placement
+    set back 0
+    set taken {}
+    foreach move $moves hold_before $holds {
+      lassign $move load pin inst in_net out_net setup
+      set hold [get_property $pin slack_min]
+      if {$hold < $bypass_hold} {
+        $load disconnect
+        $load connect $out_net
+        dict set refused [get_full_name $pin] 1
+        incr kept
+        incr back
+        puts [format "hold bypass: %s stays behind %s (setup %.1f ps, hold %.1f ps, %.1f ps ahead of it)" \
+          [get_full_name $pin] [$inst getName] $setup $hold_before $hold]
+      } else {
+        lappend taken [list $pin $inst $setup $hold_before $hold $load $out_net]
+      }
+    }
+    if {$back} {
+      estimate_parasitics -placement
+    }
+    # A move must gain setup: one that does not (a hold buffer's load moved onto an input port's
+    # net read -1,620 ps) goes back too.
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    set back 0
+    set gained 0
+    foreach item $taken {
+      lassign $item pin inst setup hold_before hold load out_net
+      set setup_after [get_property $pin slack_max]
+      if {$setup_after <= $setup} {
+        $load disconnect
+        $load connect $out_net
+        dict set refused [get_full_name $pin] 1
+        incr kept
+        incr back
+        puts [format "hold bypass: %s stays behind %s (setup %.1f ps, %.1f ps ahead of it)" \
+          [get_full_name $pin] [$inst getName] $setup $setup_after]
+      } else {
+        incr bypassed
+        incr gained
+        puts [format "hold bypass: %s moved ahead of %s (setup %.1f to %.1f ps, hold %.1f to %.1f ps)" \
+          [get_full_name $pin] [$inst getName] $setup $setup_after $hold_before $hold]
+      }
+    }
+    if {$back} {
+      estimate_parasitics -placement
+    }
+    if {!$gained} break
+  }
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  # A hold buffer in a chain can lose every load to the buffer ahead of it; it goes, with its net.
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {(^|/)hold[0-9]+$} [$inst getName]]} continue
+    set out [$inst findITerm Y]
+    set out_net [$out getNet]
+    set loads 0
+    if {$out_net ne "NULL"} {
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+      }
+      incr loads [llength [$out_net getBTerms]]
+    }
+    if {!$loads} {
+      odb::dbInst_destroy $inst
+      if {$out_net ne "NULL"} { odb::dbNet_destroy $out_net }
+      incr removed
+    }
+  }
+  if {$removed} {
+    estimate_parasitics -placement
+  }
+  puts "hold bypass: $bypassed loads moved ahead of their hold buffers, $kept stay, in $pass passes;\
+ $removed hold buffers left without loads removed"
+  report_worst_slack -max -digits 1
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  report_worst_slack -min -digits 1
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+bypass_hold_buffers
+
+# A gate whose enable still misses after that has its clock delayed, with no margin now, and the
+# hold repair and the bypass follow once more for what the delay costs the registers behind it.
+if {[delay_gate_clocks 0.0]} {
+  detailed_placement
+  read_sdc $::env(PROJECT_ROOT)/flow/constraints/tile/func.sdc
+  estimate_parasitics -placement
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -verbose
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  bypass_hold_buffers
+}
+puts "gate clock delay buffers in all: $gate_clock_buffers"
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -161,16 +161,23 @@ Open (each sign-off miss stands in `signoff/pending` with its figure and cause):
   500 ps: the tree builder balances the clock gates' subtrees with chains of
   delay buffers. Hold repair adds 4,828 buffers on A with the tree stage of
   `900a8e3`, 3,915 with that of `f980242`, and 3,854 on B.
-- Revision B is built through global route only. With the tree stage of
-  `f980242` it overflows by 126 with setup -16.3 ps on `u_req_in/queue_empty`
-  (clocked at 922.8 ps at SS behind 21 delay buffers) into the entry gates'
-  enables (clocked at 631.3 ps), through two hold buffers: each hold repair
-  takes those enables to -86 to -108 ps and the setup repair after it
-  recovers them only part of the way, with or without a setup margin on the
-  hold repair or the enable paths kept from it, or the gates' clocks delayed
-  (with the tree stage of `a14c346`: setup -27.4 ps, overflow 125; the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds"). The pin
-  comparison has not run on final views; on grid-stage abstracts of the flow
-  of `c0f7e35` it passed for every pin.
+- Revision B is built through global route only. Its setup miss at global
+  route (-27.4 ps with the tree stage of `a14c346`, on
+  `u_req_in/queue_empty` into the entry gates' enables) came from two hold
+  buffers that the hold repair put ahead of a fork, for one load toward
+  `u_issue/issue_data[6]`, on the net that also feeds the enables. The tree
+  stage now moves such loads ahead of their hold buffers where hold keeps
+  10 ps: at global route B has setup +4.9 ps, hold +11.0 ps, overflow
+  130, and A setup +3.6 ps, hold +8.9 ps, overflow 195 (the run
+  record "Tile: revision A routed with BUFx12f leaves, and hold buffers
+  taken off the entry gates' enables"). Neither revision is routed with
+  this change. The pin comparison has not run on final views; on
+  grid-stage abstracts of the flow of `c0f7e35` it passed for every pin.
+- A weakness of that step: on B, loads of the request inputs' hold buffers
+  read -1,377 to -1,661 ps of setup slack in the func mode through
+  `get_property slack_max`, while the stage's worst setup slack there is
+  tens of ps. The step leaves loads below -200 ps alone; the readings are
+  not understood.
 - What is left of the global-route overflow lies at the arm's eastern edge,
   where the return register, the chain's last link and the signature
   register sit south of the return pins, and along the band's floor.
@@ -196,15 +203,22 @@ Open (each sign-off miss stands in `signoff/pending` with its figure and cause):
 - The fabric-reset case of the crossing (R15) shows only with real path
   delays: in zero-delay RTL simulation the crossing from before the fix also
   passes, so the bench's sweep does not prove it.
-- The build folder was lost with its machine. The bank was rebuilt from
-  the sources of commit `d7e9827` and passes sign-off again (SIGNOFF PASS,
-  29 passed, same figures); both revisions were rebuilt through global route
-  with the tree stage of `a14c346`, repeating its figures (the run record
-  "Tile: the repaired tile signed off, stray clock sinks, and repair in
-  rounds", rebuild on a new machine). The routed databases, the sign-off
-  run's and the two-round run's, are gone and have not been routed again,
-  so flat timing, the gate-level sequences, the scan shift simulation and
-  the hand-off cannot be repeated until revision A is routed again.
+- The build folder was lost with its machine, twice. From the sources of
+  commit `8aa6178` the bank was rebuilt and passes sign-off again (SIGNOFF
+  PASS, 29 passed, same figures), and both revisions were rebuilt through
+  global route, repeating their figures. Revision A was then routed and
+  repaired in the routing session with the tree stage of `a14c346` (before
+  the hold-buffer step above): the detailed router ended with no violation,
+  and after the first repair round (371 new cells) again with none, with
+  setup +24.1 ps, hold +9.2 ps and 16 slew lines over 320 ps in the stage's
+  own report; the second round was running at this commit. The stage's
+  trace puts 11 of the 16 slew lines on the row-0 return nets, at `wire`
+  buffers that the round added where no row is and that legalisation moved
+  37 to 54 um (the run record "Tile: revision
+  A routed with BUFx12f leaves, and hold buffers taken off the entry gates'
+  enables"). It has not been signed off, so flat timing, the gate-level
+  sequences, the scan shift simulation and the hand-off have not been run
+  again on a routed database since the first loss.
 - The design is not signed off.
 
 ## Building and testing
