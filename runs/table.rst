@@ -450,12 +450,12 @@ flow's own figure on placement estimates.
      - not reached
      - not counted
      - ``tile_bypass.rst``
-   * - tile, routed with the tree stage of ``a14c346``, one repair round (the stage's own report)
+   * - tile, routed with the tree stage of ``a14c346``, two repair rounds (the stage's own report)
      - tile
-     - detailed route, repair round 1 of 2
-     - +24.1
+     - detailed route and repair
+     - +24.2
      - 0.0
-     - +9.2
+     - +10.0
      - none (router)
      - not run
      - not counted

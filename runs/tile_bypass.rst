@@ -209,24 +209,41 @@ constraints on the extracted wires:
    * - figure
      - routed, before repair
      - after round 1
+     - after round 2
    * - detailed-route violations by iteration
      - 4,846, 425, 96, 0
      - 2,741, 37, 16, 8, 8, 1, 0 (371 new cells, 769 nets changed)
+     - 586, 1, 0 (18 new cells, 35 nets changed)
    * - setup at SS (ps)
      - +4.0
      - +24.1
+     - +24.2
    * - hold at FF (ps)
      - -11.2 (TNS -78.1)
      - +9.2
+     - +10.0
    * - slew lines over 320 ps
      - 59
      - 16 (worst 563.3 ps, ``u_column3/place10334/A``)
+     - 12 (worst 395.5 ps, ``u_column3/wire18286/A``)
+   * - cells (logic, stage's count)
+     - 37,651
+     - not counted
+     - 38,040 (SLVT 9.4%)
 
-The first route took 102 minutes from the stage's start (19:57 to 21:39 by
-the time of ``5_route.odb``), and round 1's repair and route 86 minutes
-(21:40 to 23:06 by the times of the two reports).
-Round 2 (18 new cells, 35 nets changed) was routing when this record was
-written; its figures, fill, views and sign-off are not here.
+The stage took 16,459 s at 12 threads with a peak of 37.2 GB (of the
+machine's 47 GB): the first route 102 minutes (19:57 to 21:39 by the time
+of ``5_route.odb``), round 1's repair and route 86 minutes (21:40 to 23:06
+by the times of its reports), round 2 and the final extraction the rest.
+No fill, views or sign-off have run on this database: its tree stage is
+that of ``a14c346``, which this record changes, and sign-off takes about
+1.6 hours, more than was left.
+
+.. image:: tile_bypass_eco.png
+
+The routed and repaired database (``tile_bypass_eco.png``, drawn from
+``5_2_eco.odb`` before fill): the eight banks (blue) under the band and the
+west arm, the pin rows (dark red) and the M8 and M9 straps.
 
 Where the slew misses come from
 -------------------------------
@@ -251,7 +268,17 @@ leaves both halves long (111.5 to 112.2 um from the repeater, 177 to
 189 um to the band's buffer). The other 5 pins are INVx2 outputs in
 ``u_column0`` and ``u_column3`` with two loads 118 to 121 um apart (320.4
 to 343.5 ps), cells from before the repair whose nets the repair did not
-split. This is the cause that the slew item's last misses come from; the
-fix (the repair's buffers placed only where a row is within reach, or
-the return repeaters sized for the whole 112 um run) has not been made or
-run.
+split.
+
+After round 2, 12 lines remain (the trace on the final report). Seven are
+the inputs of round 1's ``wire`` buffers on those return nets, each driven
+by its ``row0_repeater`` (BUFx6f, in the repeater rows at y = 101.5 to
+102.1 um) 111.5 to 112.2 um away across a row-1 bank (324.1 to 371.7 ps):
+round 2 could neither put a buffer between them, with no row on the way,
+nor did it upsize the repeater. One is a round-2 ``wire`` buffer that
+legalisation moved 18.0 um (395.5 ps), and four are the INVx2 outputs
+above (320.4 to 325.2 ps). So the last slew misses come from the return
+nets' single 112 um run over the row-1 banks, which a repair after
+placement cannot split; the fix belongs where the run is drawn (the return
+repeaters sized for the whole run, or rows within it), and has not been
+made or run.

@@ -211,10 +211,11 @@ Open (each sign-off miss stands in `signoff/pending` with its figure and cause):
   the hold-buffer step above): the detailed router ended with no violation,
   and after the first repair round (371 new cells) again with none, with
   setup +24.1 ps, hold +9.2 ps and 16 slew lines over 320 ps in the stage's
-  own report; the second round was running at this commit. The stage's
-  trace puts 11 of the 16 slew lines on the row-0 return nets, at `wire`
-  buffers that the round added where no row is and that legalisation moved
-  37 to 54 um (the run record "Tile: revision
+  own report, and after the second (18 new cells) again with none: setup
+  +24.2 ps, hold +10.0 ps at FF and 12 slew lines over 320 ps (worst
+  395.5 ps). The stage's trace puts 8 of the 12 on the row-0 return nets,
+  whose single 112 um run from their repeaters over the row-1 banks has no
+  row for a repair buffer (the run record "Tile: revision
   A routed with BUFx12f leaves, and hold buffers taken off the entry gates'
   enables"). It has not been signed off, so flat timing, the gate-level
   sequences, the scan shift simulation and the hand-off have not been run
