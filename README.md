@@ -42,8 +42,9 @@ by 12.0 ps on one register, slew at SS on 20 pins, and IR drop stays open on
 the command's one node a bank. The tree and repair stages of commit
 `f980242` address the clock and repair misses. Revision A was routed and
 repaired again with the tree stage of `a14c346` (the stage's own reports,
-commit `8183d0e`, under Open below); that database is not signed off. Flat timing, the gate-level sequences, the
-scan shift simulation and the hand-off views are of this database; the pin
+commit `8183d0e`, under Open below); that database is not signed off.
+Flat timing, the gate-level sequences, the scan shift simulation and the
+hand-off views are of the signed-off database of `d4adea4`; the pin
 comparison has run only on grid-stage abstracts. Revision B is built
 through global route only.
 
