@@ -11,7 +11,7 @@ source $::env(PROJECT_ROOT)/flow/tile/report.tcl
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/flow/constraints/tile/func.sdc
 set_dont_use $::env(DONT_USE)
-set_routing_layers -signal M2-M7 -clock M4-M7
+source $::env(PROJECT_ROOT)/flow/tile/route_layers.tcl
 
 set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports
@@ -80,8 +80,6 @@ proc repair_round {round} {
     dict set old_insts [$inst getName] [[$inst getMaster] getName]
   }
 
-  global_route -start_incremental
-
   repair_design -slew_margin 10 -verbose
   repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
   unset_case_analysis [get_ports {scan_en test_mode}]
@@ -149,8 +147,6 @@ proc repair_round {round} {
   }
   puts "post-route repair, round $round: $new_insts new cells, $changed nets changed"
 
-  # New guides for the changed nets; the others keep the first global route's.
-  global_route -end_incremental
   global_connect
   if {!$changed} {
     return 0
@@ -160,8 +156,15 @@ proc repair_round {round} {
   # The router keeps what it routed in this session and takes a net that has wires as routed:
   # its first three iterations route only the nets without wires, and the later ones rip up a
   # routed net only where it meets a marker. The nets that the repair left alone lose their
-  # guides and keep their wires; the changed nets lose any wires left and keep the incremental
-  # global route's guides.
+  # guides and keep their wires; the changed nets lose any wires left and take their guides from
+  # a global route of the whole tile.
+  #
+  # The guides came from an incremental global route until the routed tile of commit e85e643:
+  # its second round left four changed nets (column_req_data[143], u_column0/_0790_,
+  # u_req_in/_2520_ and u_req_in/net17558) with neither wire nor guide, the router counted no
+  # violation, and sign-off read them as opens and as nets without parasitics. An incremental
+  # global route with those nets marked changed gave them no guide either, and a global route of
+  # the whole tile by CUGR, as in the global route stage, gave them 35.
   set destroyed 0
   set kept 0
   set unrouted 0
@@ -183,14 +186,59 @@ proc repair_round {round} {
   }
   puts "detailed route, round $round: $destroyed changed nets lose their wires, $kept nets keep\
  theirs, $unrouted unchanged nets without wires are routed from their guides"
+  route_unwired $round
+  set missing [unwired_nets]
+  if {[llength $missing]} {
+    # Once more for what the router left, before the stage gives up.
+    puts "detailed route, round $round: [llength $missing] nets still without wires, routed again:\
+ [lrange [lmap net $missing {$net getName}] 0 9]"
+    route_unwired $round
+    set missing [unwired_nets]
+    if {[llength $missing]} {
+      write_db $::env(BUILD_DIR)/5_2_eco_unwired.odb
+      utl::error FLW 31 "round $round left [llength $missing] nets without wires:\
+ [lrange [lmap net $missing {$net getName}] 0 9]"
+    }
+  }
+  check_antennas -report_file $reports/5_2_eco_antennas.txt
+  return $changed
+}
+
+# Signal nets of two pins or more that have no wire.
+proc unwired_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Guides for every net from a global route of the whole tile, dropped again on the nets that keep
+# their wires, and the detailed route of the nets without wires.
+proc route_unwired {round} {
+  set reports $::env(BUILD_DIR)/reports
+  pin_access
+  global_route -use_cugr -allow_congestion
+  set guided 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+    } else {
+      incr guided
+    }
+  }
+  puts "detailed route, round $round: $guided nets without wires have guides"
   set options {}
   if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {
     lappend options -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
   }
   detailed_route -output_drc $reports/5_2_eco_drc.rpt -output_maze $reports/5_2_eco_maze.log \
     -drc_report_iter_step 5 -verbose 1 {*}$options
-  check_antennas -report_file $reports/5_2_eco_antennas.txt
-  return $changed
 }
 
 # WHERE THE SLEW MISSES COME FROM
@@ -297,6 +345,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 
 write_db $::env(BUILD_DIR)/5_2_eco.odb
+set missing [unwired_nets]
+if {[llength $missing]} {
+  utl::error FLW 32 "the repaired tile has [llength $missing] nets without wires:\
+ [lrange [lmap net $missing {$net getName}] 0 9]"
+}
 
 # REPORTS
 extract_and_report 5_2_eco

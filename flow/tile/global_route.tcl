@@ -17,6 +17,37 @@ foreach number {0 1 2 3} {
   assign_ndr -ndr bank_clock -net [get_full_name [get_nets -of_objects [get_pins u_bank$number/clk]]]
 }
 
+# CHANNELS BETWEEN THE ROW-1 BANKS
+# The row-0 banks' nets cross the bank row above them, over the banks on M7 or through the
+# 11.9 um channels between them, which hold no rows. In the channels the router took M2 and M3
+# (36 to 46 ohm/um in the platform's estimate, against 19 on M5 and 13 on M7). On the routed
+# tile of commit e85e643 eight of the twelve slew misses after repair were row-0 return nets
+# drawn on M2 and M3 alone, 109 to 112 um of M3 up a channel and 57 to 100 um of M2 at its
+# ends; one of them, 5.4 kohm from its repeater in the extraction, arrived with 371.7 ps of slew
+# at the slow corner. At global route about 70 nets took M3 up the channels.
+# Nothing crosses a channel sideways, since the banks own M1 to M6 on either side, so M2 to M4
+# are blocked there from the row's lower to its upper bank edge and the crossings go up to M5.
+set row1_banks {}
+foreach number {4 5 6 7} {
+  lappend row1_banks [[$block findInst u_bank$number] getBBox]
+}
+set row1_banks [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $row1_banks]
+set channel_layers {M2 M3 M4}
+set channels 0
+for {set i 0} {$i < [llength $row1_banks] - 1} {incr i} {
+  set west [lindex $row1_banks $i]
+  set east [lindex $row1_banks [expr {$i + 1}]]
+  if {[$east xMin] <= [$west xMax]} {
+    utl::error FLW 20 "row-1 banks $i and [expr {$i + 1}] leave no channel"
+  }
+  foreach layer $channel_layers {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$west xMax] [$west yMin] [$east xMin] [$west yMax]
+  }
+  incr channels
+}
+puts "row-1 bank channels closed to [join $channel_layers {, }]: $channels"
+
 # GLOBAL ROUTE
 # M8 and M9 carry the grid alone. The banks own M1 to M6 under their outlines, so the top
 # crosses them on M7 and turns in the band and the channels. FastRoute's layer assignment puts
@@ -28,10 +59,7 @@ foreach number {0 1 2 3} {
 # M4 keeps 40%: at a flat quarter the band's west half asked for up to 1.5 times M4's real
 # tracks, with M5 to M7 half used above it, and the detailed router's markers gathered on M4.
 # M5 to M7 keep a tenth, so that the global route moves the band's long wires up.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4 0.4
-set_global_routing_layer_adjustment M5-M7 0.1
+source $::env(PROJECT_ROOT)/flow/tile/route_layers.tcl
 pin_access
 global_route -use_cugr -allow_congestion -verbose
 

@@ -134,7 +134,7 @@ $(TILE_BUILD)/3_place.odb: $(TILE_BUILD)/2_pdn.odb $(TILE_FLOW)/place.tcl $(TILE
 $(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/3_place.odb $(TILE_FLOW)/cts.tcl $(TILE_FLOW)/report.tcl $(TILE_LOADS)
 	$(call tile_stage,4_cts,cts.tcl)
 
-$(TILE_BUILD)/5_1_grt.odb: $(TILE_BUILD)/4_cts.odb $(TILE_FLOW)/global_route.tcl $(TILE_FLOW)/report.tcl \
+$(TILE_BUILD)/5_1_grt.odb: $(TILE_BUILD)/4_cts.odb $(TILE_FLOW)/global_route.tcl $(TILE_FLOW)/route_layers.tcl $(TILE_FLOW)/report.tcl \
 		$(TILE_LOADS)
 	$(call tile_stage,5_1_grt,global_route.tcl)
 
@@ -144,7 +144,7 @@ $(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/5_1_grt.odb $(TILE_FLOW)/route.tcl
 # Post-route repair: the stage routes the global route's database itself (writing 5_route.odb as
 # the route stage would), then repairs slew, setup and hold on the extracted wires and routes the
 # changed nets in the same session, the others keeping their wires, in up to TILE_ECO_ROUNDS rounds.
-$(TILE_BUILD)/5_2_eco.odb: $(TILE_BUILD)/5_1_grt.odb $(TILE_FLOW)/eco.tcl $(TILE_FLOW)/report.tcl \
+$(TILE_BUILD)/5_2_eco.odb: $(TILE_BUILD)/5_1_grt.odb $(TILE_FLOW)/eco.tcl $(TILE_FLOW)/route_layers.tcl $(TILE_FLOW)/report.tcl \
 		$(TILE_LOADS)
 	$(call tile_stage,5_2_eco,eco.tcl)
 
