@@ -460,3 +460,43 @@ flow's own figure on placement estimates.
      - not run
      - not counted
      - ``tile_bypass.rst``
+   * - tile, routed with the tree stage of ``a14c346``, two repair rounds, signed off (SIGNOFF FAIL: four open nets)
+     - tile
+     - sign-off
+     - +19.9
+     - 0.0
+     - +10.0
+     - none (router)
+     - clean on 448 windows; 4 opens
+     - 5,844.7 um2 of cells
+     - ``tile_channels.rst``
+   * - tile, channels between the row-1 banks closed to M2-M4
+     - tile
+     - global route
+     - +3.6
+     - 0.0
+     - +8.9
+     - 226
+     - not reached
+     - not counted
+     - ``tile_channels.rst``
+   * - tile revision B, channels closed
+     - tile B
+     - global route
+     - +4.9
+     - 0.0
+     - +11.0
+     - 171
+     - not reached
+     - not counted
+     - ``tile_channels.rst``
+   * - tile, channels closed and request registers centred on the mean
+     - tile
+     - global route
+     - +3.6
+     - 0.0
+     - +11.6
+     - 241
+     - not reached
+     - not counted
+     - ``tile_channels.rst``

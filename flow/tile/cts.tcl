@@ -379,10 +379,63 @@ proc gate_enable_slack {gate} {
   }
   return [expr {[get_property $path slack] * 1.0}]
 }
+# The same buffers bring the request registers, the tile's input port registers, toward the
+# mean arrival at the registers, from which sign-off measures port skew (at most 50 ps at every
+# corner). On the routed tile of commit e85e643 the 301 request registers were clocked 661 to
+# 692 ps at the slow corner against a mean of 727.5 ps (port skew 66.0 ps, the only clock miss);
+# on that tree's placement estimates, 707 to 744 ps against a mean of 765.9 ps, 39.1 ps early on
+# their own mean (50.5 ps once routed). So the gate also takes delay buffers while its registers'
+# mean leads the mean at the slow corner by more than port_lead_limit, which centres them.
+set port_lead_limit 15.0
+# The registers' clock pins behind a gate, through the buffers of its subtree.
+proc gated_register_pins {gate} {
+  set found {}
+  set out [[sta::sta_to_db_inst [get_cells $gate]] findITerm GCLK]
+  set nets [list [$out getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential]} {
+        dict set found $iterm 1
+      } elseif {![$master isBlock]} {
+        foreach other [[$iterm getInst] getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+proc request_lead {gate} {
+  set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set behind [gated_register_pins $gate]
+  set sum 0.0
+  set gated_sum 0.0
+  set gated 0
+  dict for {pin corners} $registers {
+    set arrival [expr {[dict get $corners slow] * 1e12}]
+    set sum [expr {$sum + $arrival}]
+    if {[dict exists $behind [sta::sta_to_db_pin $pin]]} {
+      set gated_sum [expr {$gated_sum + $arrival}]
+      incr gated
+    }
+  }
+  if {!$gated} {
+    utl::error FLW 62 "no request register found behind $gate"
+  }
+  return [expr {$sum / [dict size $registers] - $gated_sum / $gated}]
+}
 set gate_buffers 0
 set first_slack [gate_enable_slack $gate]
 set slack $first_slack
-while {$slack < 0 && $gate_buffers < 5} {
+set first_lead [request_lead $gate]
+set lead $first_lead
+while {($slack < 0 || $lead > $port_lead_limit) && $gate_buffers < 5} {
   lassign [[sta::sta_to_db_inst [get_cells $gate]] getLocation] x y
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $gate/CLK] \
     -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 0.27}]] \
@@ -396,9 +449,12 @@ while {$slack < 0 && $gate_buffers < 5} {
   estimate_parasitics -placement
   incr gate_buffers
   set slack [gate_enable_slack $gate]
+  set lead [request_lead $gate]
 }
 puts [format "request gate: enable setup slack at the slow corner %.1f ps after the setup repair, %.1f ps after %d delay buffers" \
   $first_slack $slack $gate_buffers]
+puts [format "request gate: its registers' mean arrival leads the registers' mean at the slow corner by %.1f ps, %.1f ps after the delay buffers" \
+  $first_lead $lead]
 if {$gate_buffers} {
   detailed_placement
   read_sdc $::env(PROJECT_ROOT)/flow/constraints/tile/func.sdc
