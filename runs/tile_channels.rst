@@ -15,7 +15,7 @@ The database: revision A's ``5_2_eco.odb`` of that record (tree stage of
 the views written by ``make -f flow/Makefile NUM_CORES=12 tile-views`` of
 the flow of commit ``e85e643`` (``-o`` on the routed stages). Then
 ``signoff run signoff/tile.toml -j 8 --record --out build/signoff/tile``
-(signoff 1.6d), beside a 12-thread routing run, 8,643 s to its last
+(signoff 1.6d) at commit ``e85e643``, beside a 12-thread routing run, 8,643 s to its last
 check. It ends::
 
     figures: ... synth_cells=26197 ... cell_area_um2=5844.7 wire_length_um=1.134e+06 power_mw=283.06 period_ns=1 setup_slack_ns=0.019898 hold_slack_ns=0.010034 ...
