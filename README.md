@@ -11,7 +11,7 @@ pseudo-request generator with a MISR for functional tests, a fail-bit-map
 collector and an AHB-Lite slave. The tile wraps around the tag pipeline's
 notch and ships in two outline revisions.
 
-![Tile, revision A, routed and repaired in the routing session by the flow of commit d4adea4, with fill (sign-off not passed; the picture drawn from that database is byte for byte the one drawn from the routed tile of a119526, whose file it is): eight banks (blue) in two rows under the band and the west arm (brown, filled), the notch (hatched), the pin rows (dark red) and the M8 and M9 straps](runs/tile_chain_final.png)
+![Tile, revision A, routed with the tree stage of commit a14c346 and repaired in two rounds in the routing session, with fill (sign-off not passed; the picture drawn from that database is byte for byte the one drawn from the routed tile of a119526, whose file it is): eight banks (blue) in two rows under the band and the west arm (brown, filled), the notch (hatched), the pin rows (dark red) and the M8 and M9 straps](runs/tile_chain_final.png)
 
 The specification is in `doc/`: `spec.rst` (structure, pipelines, floorplan,
 clocking, budgets), `interface.rst` (every port and register, fully enough to
@@ -25,33 +25,31 @@ register equal (specification, changes after the freeze). Figures come from
 the run named in each row. The bank is signed off (SIGNOFF PASS, rebuilt from
 the sources of commit `749e9b8` with the same figures as before).
 
-The tile's figures come from revision A built by the flow of commit
-`d4adea4`: synthesis and placement as in commit `a119526`, the tree stage of
-commit `900a8e3` (leaf clusters of 20 sinks within 40 um), global route, the
-detailed router to its end with no violation, then one round of post-route
-repair (slew, setup, hold on the extracted wires) and a second detailed route
-of the changed nets in the same session, again to no violation, with fill,
-parasitics and GDS written from that database; and one full
-`signoff run signoff/tile.toml -j 9 --record` on it at commit `e19e20a`,
-every check in both modes (the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds"). It ends SIGNOFF OPEN: routing, DRC
-and LVS pass, and so do function, logic, placement, macros, grid, power,
-SDC, corners, parasitics, constraints, levels and goals; setup misses by
-1.4 ps at SS on one port path (`req_valid`), hold by 23.8 ps at FF on one
-scan input, clock slew at TT on 13 of 8,308 clock pins and port skew at SS
-by 12.0 ps on one register, slew at SS on 20 pins, and IR drop stays open on
-the command's one node a bank. The tree and repair stages of commit
-`f980242` address the clock and repair misses. Revision A was routed and
-repaired again with the tree stage of `a14c346` (the stage's own reports,
-commit `8183d0e`, under Open below); that database is not signed off.
-Flat timing, the gate-level sequences, the scan shift simulation and the
-hand-off views are of the signed-off database of `d4adea4`; the pin
-comparison has run only on grid-stage abstracts. Revision B is built
-through global route only.
+The tile's figures come from revision A routed with the tree stage of
+commit `a14c346` (BUFx12f leaves, gate clocks delayed where their enables
+keep little setup slack), the detailed router to its end with no violation,
+and two rounds of post-route repair and routing in the same session, with
+fill, parasitics, GDS and views written by the flow of commit `e85e643`; and
+one full `signoff run signoff/tile.toml -j 8 --record` on it at commit
+`e85e643`, every check in both modes (the run record "Tile: revision A signed
+off on the tree stage of a14c346, nets left without wires, the bank channels
+closed to the lower layers, and the request registers centred on the mean").
+It ends SIGNOFF FAIL: 22 checks pass, DRC, slack (setup +19.9 ps at SS, hold
++10.0 ps at FF), placement, grid, power, macros and the logic checks among
+them; routing, LVS and parasitics fail on four nets that the second repair
+round left without wires; port skew at SS is 66.0 ps against 50 ps; slew
+exceeds 320 ps at SS on 12 pins; and IR drop stays open on the command's one
+node a bank. The flow of commit `b94edac` addresses the open nets, the slew
+pins and the port skew; revision A is being routed with it and has not been
+signed off. Flat timing, the gate-level sequences, the scan shift
+simulation and the hand-off views are of the signed-off database of
+`d4adea4`, unless a row names the newer run; the pin comparison has run only
+on grid-stage abstracts. Revision B is built through global route only.
 
 | target | requirement | measured | where |
 |---|---|---|---|
 | core clock, bank | 1.0 GHz, SS | setup +2.5 ps, hold +5.3 ps (FF), extracted | the run record "Bank, placement to GDS" |
-| core clock, tile | 1.0 GHz, SS | not met: setup -1.4 ps at SS on `req_valid` into `u_bist/u_regs/clear` (1 endpoint; +19.3 ps before the repair), hold -23.8 ps at FF and -1.6 ps at TT on one scan input in `u_column3` (7 endpoints at -5.2 ps before the repair) | the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds" |
+| core clock, tile | 1.0 GHz, SS | setup +19.9 ps at SS, hold +10.0 ps at FF, every setup, hold and gating check passing in both modes at every corner; four nets without wires have no parasitics, so the figure is not final | the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean" |
 | fabric clock | 500 MHz | met at placement, crossings over 600 ps inside their 1 ns bound | the run record "Tile placement, revision A" |
 | flat timing across both levels | setup and hold met | not met on the routed and repaired tile: func setup -1.4 ps at SS and hold -23.8 ps at FF, both the tile's own misses of its sign-off; across the bank boundary setup +167.8 ps and hold +1.9 ps, with the port budgets counted from the same registers as in sign-off | the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds" |
 | ten-pass March C- | at most 2,700 cycles | 2,567 | bench `+test=march` |
@@ -59,16 +57,16 @@ through global route only.
 | read latency | at most 9 cycles | 8, checked on every read | bench, all runs; `make targets` |
 | array and functional tests on the signed-off netlists | pass | every bench run (march and func among them, four start states each) passes on the bank's routed netlist and on the tile's routed netlist with the banks as RTL, in sign-off's gate simulation | the run record "Tile to detailed route and sign-off" |
 | cells per bank | about 22,000 (ceiling 44,000) | 17,236 standard cells synthesised at `FAIL_LOG_DEPTH` 6 (17,241 with the five SRAMs), 21,577 placed after the tree and repair | the run record "Bank, placement to GDS" |
-| top's own cells | about 18,000 (ceiling 36,000) | 26,197 synthesised (the return chain's 891 OR2 cells in place of 297 OR4), 38,164 after the tree, hold repair, routing and post-route repair | the run record "Tile: the return OR chain kept through synthesis, and the request gate's clock", the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds" |
+| top's own cells | about 18,000 (ceiling 36,000) | 26,197 synthesised (the return chain's 891 OR2 cells in place of 297 OR4), 38,040 after the tree, hold repair, routing and two post-route repair rounds | the run record "Tile: the return OR chain kept through synthesis, and the request gate's clock", `make targets` on the sign-off run of the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean" |
 | all cells | about 194,000 | 164,085 standard cells synthesised (8 x 17,236 + 26,197), 164,125 with the 40 SRAMs; the specification (Capacity, cell count) gives why | run records |
 | bank utilization | 54% | 53.4% routed | the run record "Bank, placement to GDS" |
 | channels between banks | at most 12 um | 11.904 um between columns, 12 um between rows | `flow/tile/floorplan.tcl` |
 | routing layers | bank M1 to M6, top M1 to M7, power M8 and M9 | bank M2 to M6 signal, M6 supply pins; top M2 to M7 signal, M8 and M9 grid | the run record "Bank, placement to GDS", the run record "Tile to detailed route and sign-off" |
-| SLVT share | at most 25% | bank 8.8% routed, tile 9.5% routed and repaired | `make targets` on the sign-off run of the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds" |
+| SLVT share | at most 25% | bank 8.8% routed, tile 9.4% routed and repaired | `make targets` on the sign-off run of the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean" |
 | clock skew and insertion, bank | none stated | skew 57.6 ps, mean insertion 263 ps at SS | the run record "Bank, placement to GDS" |
-| clock skew and insertion, tile | none stated | skew 178.5 ps, insertion 693.3 ps at SS, from sign-off's report | `make targets`, the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds" |
-| static IR drop | at most 3% per rail, bank and top together | bank 0.37% and 0.37% (of its 0.75% share); top, sign-off's figure VDD 4.13% and VSS 4.18%, each at one node at a bank's centre (sums 4.50% and 4.56%, `make targets` fails), with every standard-cell node under 1.07% on the tile of `aa145b9`; the own check `make tile-ir`, each bank's current at the vias on its M6 pins: VDD 0.915%, VSS 1.600% (sums 1.283% and 1.974%), PASS | the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds" |
-| DRC, LVS | no class of error beyond a stock block's | bank clean; tile clean on the windows that sign-off checks, LVS clean (metal and vias traced to the cells' pins), router check clean | the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds" |
+| clock skew and insertion, tile | none stated | skew 146.4 ps, insertion 727.5 ps at SS, from sign-off's report; port skew 66.0 ps against sign-off's 50 ps | `make targets`, the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean" |
+| static IR drop | at most 3% per rail, bank and top together | bank 0.37% and 0.37% (of its 0.75% share); top, sign-off's figure VDD 4.13% and VSS 4.18%, each at one node at a bank's centre (sums 4.50% and 4.56%, `make targets` fails), with every other node under 1.07% in the same run (signoff 1.6d); the own check `make tile-ir`, each bank's current at the vias on its M6 pins: VDD 0.915%, VSS 1.600% (sums 1.283% and 1.974%), PASS | the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds" |
+| DRC, LVS | no class of error beyond a stock block's | bank clean; tile DRC clean on the 448 windows that sign-off checks; LVS and the router check find four open nets, which the second repair round left without wires (the repair stage now takes its guides from a whole-tile global route and stops on a net without wires) | the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean" |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (tile); 27 of 30, 95% in control (bank) | `signoff run --only mutants` |
 | coverage | 90% lines and branches | 99.2% lines, 98.8% branches | `signoff run --only coverage` |
 
@@ -87,16 +85,20 @@ Closed:
   `signoff run signoff/bank.toml`, rebuilt from the sources of commit
   `6a80b6f`, gives SIGNOFF PASS, every check in both modes
   (the run record "Bank, placement to GDS").
-- The tile (revision A) is routed and repaired by the flow of commit
-  `d4adea4`, with the tree stage of `900a8e3`: the detailed router ended
-  with no violation, and after one round of post-route repair in the same
-  session (387 new cells) again with none. On that database
-  `signoff run signoff/tile.toml` passes routing (no open or short), DRC,
-  LVS, bench, coverage, mutants, gate simulation, size, design, structure,
-  crossings, equivalence with the synthesised netlist and the RTL,
-  placement, macros, grid, power (282.86 mW), corners, parasitics, SDC,
-  constrained endpoints, exceptions, levels and goals
-  (the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds"). The own check `make tile-ir` passes on it.
+- The tile (revision A) is routed with the tree stage of commit `a14c346`
+  and repaired in two rounds in the routing session: the detailed router
+  ended with no violation after the first route and after each round. On
+  that database `signoff run signoff/tile.toml` (signoff 1.6d, commit
+  `e85e643`) passes DRC, slack (setup +19.9 ps, hold +10.0 ps), bench,
+  coverage, mutants, gate simulation, size, design, structure, crossings,
+  equivalence with the synthesised netlist and the RTL, placement, macros,
+  grid, power (283.06 mW), corners, SDC, constrained endpoints, exceptions,
+  levels and goals, and clock slew now passes (the run record "Tile:
+  revision A signed off on the tree stage of a14c346, nets left without
+  wires, the bank channels closed to the lower layers, and the request
+  registers centred on the mean"). An earlier routed tile (flow of
+  `d4adea4`) passed routing and LVS; the own check `make tile-ir` passed on
+  it.
 - The Murphi models of the credit link and the bank pipeline pass
   (`make model`), and the reference model and the generated cases agree
   (`make check-cases`).
@@ -123,33 +125,31 @@ Closed:
 
 Open (each sign-off miss stands in `signoff/pending` with its figure and cause):
 
-- Timing and slew on the routed and repaired tile: setup misses by 1.4 ps at
-  SS on `req_valid` into `u_bist/u_regs/clear`, hold by 23.8 ps at FF on
-  `u_column3/column_log_data[22]` into a scan input (through a slew buffer
-  that the repair added), and slew exceeds 320 ps at SS on 20 pins (65
-  before the repair). The repair stage had read the constraints before any
-  wire, so its port budgets counted from another register than sign-off's,
-  and one round cannot see the wires of the cells it adds. Four post-route
-  repairs have been tried (a second full route; twice on the database read
-  back, where this OpenROAD's router counted some 240,000 violations at 10%
-  of its first iteration and was stopped; one round in the routing session,
-  signed off here). The repair stage of commit `f980242` reads the
-  constraints after each extraction, as sign-off does, and repairs in two
-  rounds; on revision A (tree stage of `f980242`) it routed clean after both
-  rounds, with hold -3.2 ps at FF, setup +21.2 ps and 20 slew lines in its
-  own report, and was not signed off.
-- Clock slew misses at TT on 13 of 8,308 clock pins (worst 77.77 ps), and
-  port skew at SS by 12.0 ps on `u_req_in/request[286]`: the tree builder's
-  clusters are not held to the 40 um asked for (one BUFx8 leaf drove five
-  registers 80 um away), and single registers hung on first-level buffers.
-  The tree stage of commit `f980242` moves such registers to a leaf, or to a
-  new leaf beside them: routed, revision A then had 5 clock pins over 60 ps
-  at TT (worst 61.6 ps, behind one BUFx8 leaf of 20 sinks) before its
-  repair. The tree stage of commit `a14c346` also makes every leaf a BUFx12f
-  and delays clock gates whose enables keep little setup slack; judged at
-  global route only, one clock driver has a pin over 40 ps at TT on
-  placement estimates (69 before) and the port registers lie within -7 to
-  +37 ps of the mean arrival (the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds"). Neither is signed off.
+- Four open nets on the signed-off tile: `column_req_data[143]`,
+  `u_column0/_0790_`, `u_req_in/_2520_` and `u_req_in/net17558` have neither
+  wire nor guide after the second repair round, whose changed nets took
+  their guides from an incremental global route; routing, LVS and
+  parasitics fail on them. An incremental global route with the four marked
+  changed gave them no guide either, and a whole-tile global route by CUGR
+  gave them 35. The repair stage of commit `47eb5f9` takes each round's
+  guides from such a route and stops on any net left without wires; not yet
+  run to its end.
+- Slew exceeds 320 ps at SS on 12 pins (worst 395.5 ps). Eight are row-0
+  return nets drawn on M2 and M3 alone up the channels between the row-1
+  banks, where no repair buffer can stand; the global-route stage of commit
+  `47eb5f9` closes those channels to M2 to M4, and at global route no net
+  takes M3 there (overflow A 195 to 226, B 130 to 171). The other four are
+  INVx2 outputs with two loads about 120 um apart, the column's request
+  nets to its two banks, which cross the same channels. Four attempts are
+  listed in `signoff/pending`.
+- Port skew at SS is 66.0 ps against 50 ps: the 301 request registers arrive
+  661.5 to 692.1 ps against the mean of 727.5 ps, which the request queue's
+  other registers pull late. The tree stage of commit `b94edac` adds delay
+  buffers ahead of the request gate until its registers' mean is within
+  15 ps of the mean: at global route on A they lie 738.5 to 775.8 ps against
+  767.0 ps (setup +3.6 ps, hold +11.6 ps, overflow 241); B's request
+  registers were already after the mean and take none. Revision A is being
+  routed with these changes; neither revision is signed off with them.
 - IR drop. Sign-off's command hangs each bank's power on one node at the
   bank's centre (item marked `tool:`): VDD 4.13% and VSS 4.18% there, while
   every one of its 1,993,142 standard-cell nodes stays under 1.07%.
@@ -208,20 +208,10 @@ Open (each sign-off miss stands in `signoff/pending` with its figure and cause):
 - The build folder was lost with its machine, twice. From the sources of
   commit `8aa6178` the bank was rebuilt and passes sign-off again (SIGNOFF
   PASS, 29 passed, same figures), and both revisions were rebuilt through
-  global route, repeating their figures. Revision A was then routed and
-  repaired in the routing session with the tree stage of `a14c346` (before
-  the hold-buffer step above): the detailed router ended with no violation,
-  and after the first repair round (371 new cells) again with none, with
-  setup +24.1 ps, hold +9.2 ps and 16 slew lines over 320 ps in the stage's
-  own report, and after the second (18 new cells) again with none: setup
-  +24.2 ps, hold +10.0 ps at FF and 12 slew lines over 320 ps (worst
-  395.5 ps). The stage's trace puts 8 of the 12 on the row-0 return nets,
-  whose single 112 um run from their repeaters over the row-1 banks has no
-  row for a repair buffer (the run record "Tile: revision
-  A routed with BUFx12f leaves, and hold buffers taken off the entry gates'
-  enables"). It has not been signed off, so flat timing, the gate-level
+  global route, repeating their figures. Flat timing, the gate-level
   sequences, the scan shift simulation and the hand-off have not been run
-  again on a routed database since the first loss.
+  again on a routed database since the first loss, except where a row above
+  names the newer sign-off run.
 - The design is not signed off.
 
 ## Building and testing
