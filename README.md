@@ -51,7 +51,7 @@ on grid-stage abstracts. Revision B is built through global route only.
 | core clock, bank | 1.0 GHz, SS | setup +2.5 ps, hold +5.3 ps (FF), extracted | the run record "Bank, placement to GDS" |
 | core clock, tile | 1.0 GHz, SS | setup +19.9 ps at SS, hold +10.0 ps at FF, every setup, hold and gating check passing in both modes at every corner; four nets without wires have no parasitics, so the figure is not final | the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean" |
 | fabric clock | 500 MHz | met at placement, crossings over 600 ps inside their 1 ns bound | the run record "Tile placement, revision A" |
-| flat timing across both levels | setup and hold met | not met on the routed and repaired tile: func setup -1.4 ps at SS and hold -23.8 ps at FF, both the tile's own misses of its sign-off; across the bank boundary setup +167.8 ps and hold +1.9 ps, with the port budgets counted from the same registers as in sign-off | the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds" |
+| flat timing across both levels | setup and hold met | not run to a figure on the newest signed-off tile: `make flat-timing` stops in both modes at both corners on six loaded drivers without parasitics, the four open nets; on the routed tile of `d4adea4` it failed only on that tile's own two sign-off misses (func setup -1.4 ps at SS, hold -23.8 ps at FF), with setup +167.8 ps and hold +1.9 ps across the bank boundary | the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean", the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds" |
 | ten-pass March C- | at most 2,700 cycles | 2,567 | bench `+test=march` |
 | link throughput | at least 995 accesses per 1,000 cycles | 1,000 | bench `+test=stream` |
 | read latency | at most 9 cycles | 8, checked on every read | bench, all runs; `make targets` |
@@ -65,7 +65,7 @@ on grid-stage abstracts. Revision B is built through global route only.
 | SLVT share | at most 25% | bank 8.8% routed, tile 9.4% routed and repaired | `make targets` on the sign-off run of the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean" |
 | clock skew and insertion, bank | none stated | skew 57.6 ps, mean insertion 263 ps at SS | the run record "Bank, placement to GDS" |
 | clock skew and insertion, tile | none stated | skew 146.4 ps, insertion 727.5 ps at SS, from sign-off's report; port skew 66.0 ps against sign-off's 50 ps | `make targets`, the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean" |
-| static IR drop | at most 3% per rail, bank and top together | bank 0.37% and 0.37% (of its 0.75% share); top, sign-off's figure VDD 4.13% and VSS 4.18%, each at one node at a bank's centre (sums 4.50% and 4.56%, `make targets` fails), with every other node under 1.07% in the same run (signoff 1.6d); the own check `make tile-ir`, each bank's current at the vias on its M6 pins: VDD 0.915%, VSS 1.600% (sums 1.283% and 1.974%), PASS | the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds" |
+| static IR drop | at most 3% per rail, bank and top together | bank 0.37% and 0.37% (of its 0.75% share); top, sign-off's figure VDD 4.13% and VSS 4.18%, each at one node at a bank's centre (sums 4.50% and 4.56%, `make targets` fails), with every other node under 1.07% in the same run (signoff 1.6d); the own check `make tile-ir`, each bank's current at the vias on its M6 pins: VDD 0.915%, VSS 1.600% (sums 1.283% and 1.974%), PASS, on the newest signed-off tile as on the earlier one | the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds" |
 | DRC, LVS | no class of error beyond a stock block's | bank clean; tile DRC clean on the 448 windows that sign-off checks; LVS and the router check find four open nets, which the second repair round left without wires (the repair stage now takes its guides from a whole-tile global route and stops on a net without wires) | the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean" |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (tile); 27 of 30, 95% in control (bank) | `signoff run --only mutants` |
 | coverage | 90% lines and branches | 99.2% lines, 98.8% branches | `signoff run --only coverage` |
@@ -96,9 +96,9 @@ Closed:
   levels and goals, and clock slew now passes (the run record "Tile:
   revision A signed off on the tree stage of a14c346, nets left without
   wires, the bank channels closed to the lower layers, and the request
-  registers centred on the mean"). An earlier routed tile (flow of
-  `d4adea4`) passed routing and LVS; the own check `make tile-ir` passed on
-  it.
+  registers centred on the mean"). The own check `make tile-ir` passes on
+  it (VDD 0.915%, VSS 1.600%). An earlier routed tile (flow of `d4adea4`)
+  passed routing and LVS.
 - The Murphi models of the credit link and the bank pipeline pass
   (`make model`), and the reference model and the generated cases agree
   (`make check-cases`).
