@@ -67,6 +67,19 @@ the four open nets below. The checks:
      - the deck on 448 of the die's 2,236 windows; 151,848 markers in 19
        rules that stock blocks break too, not judged
 
+Own checks on the same database:
+
+- ``make targets``: 13 of 14 lines pass or report; the IR-drop sum fails on
+  sign-off's figure (VDD 4.499%, VSS 4.559% against 3%). Tile SLVT share
+  9.4% (3,576 of 38,040 cells), clock skew 146.4 ps and insertion 727.5 ps
+  at SS (reported).
+- ``make tile-ir``: PASS, VDD 0.915% and VSS 1.600% (sums with the bank
+  1.283% and 1.974%), 1,066 s.
+- ``make flat-timing``: stops in both modes at SS and FF before timing, on
+  six loaded drivers without parasitics, the four open nets below (one of
+  them, ``column_req_data[143]``, read with the bank's net behind its
+  port).
+
 Nets left without wires
 -----------------------
 
