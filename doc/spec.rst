@@ -354,7 +354,12 @@ The table gives the outline of the first routed pass. The frozen outline
   bank's drivers are sized for the 4 fF of its SDC and its outputs otherwise
   run about 110 um to the band unbuffered. The gap's upper 7.24 um is left to
   the wires that run along it to the channels. The channels between the bank
-  columns take no rows.
+  columns take no rows. Between the row-1 banks they are closed to M2, M3 and
+  M4 for routing, so that the row-0 banks' nets cross them on M5 and M7: on
+  M2 and M3 a return net gathered 5.4 kohm and broke the slew limit where no
+  repair buffer can stand (run record "Tile: revision A signed off on the
+  tree stage of a14c346, nets left without wires, the bank channels closed to
+  the lower layers, and the request registers centred on the mean").
 - Request pins sit on the notch's south edge near the corner in bit order, on
   M5 and M7. Return pins and ``clk`` sit on the notch's west edge, on M4 and M6.
   AHB, diagnostic, scan, ``hclk`` and ``rst_n`` pins sit on the west edge.
@@ -561,8 +566,14 @@ The request register's clock gate takes its enable from ``req_valid``, whose
 budget counts from the mean arrival, but the gate is clocked at the head of
 its own subtree, about 200 ps before the registers behind it. While that
 enable misses setup at SS after the tree, a BUFx4 delay buffer goes ahead of
-the gate's clock pin, at most two; the registers behind the gate move as
-much, and hold repair takes up what that costs on the request inputs. After
+the gate's clock pin; the registers behind the gate move as
+much, and hold repair takes up what that costs on the request inputs. The
+same buffers also go in while the mean arrival of the registers behind the
+gate, the tile's input port registers, leads the mean arrival at all the top's
+registers by more than 15 ps at SS, at most five in all, since sign-off holds
+every port register within 50 ps of that mean: on the routed tile of the tree
+of commit ``a14c346`` the request registers arrived 661.5 to 692.1 ps at SS
+against a mean of 727.5 ps. After
 the setup repair that follows the hold repair, every other clock gate whose
 enable has less than 10 ps of setup slack at SS takes such a buffer too, at
 most three.
