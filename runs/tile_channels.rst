@@ -134,6 +134,11 @@ alone::
     bank_ret_data[855]  M2 69.1 um  M3 111.7 um
     u_column3/net18286  M2 99.0 um  M3 108.7 um
 
+The other four lines are INVx2 outputs in ``u_column3`` on request nets
+to ``u_bank3`` and ``u_bank7`` (``column_req_data[856]``, ``[916]``,
+``[920]``, ``[921]``), with 116.8, 108.9, 118.8 and 112.6 um of M3, the
+same channels from the band's side.
+
 ``bank_ret_data[613]`` leaves its repeater at x = 303.4 um, steps west on
 M2 and M3 to x = 263.8 um, the west edge of the channel between
 ``u_bank5`` and ``u_bank6``, runs up that channel on M3 from y = 115.7 to

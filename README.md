@@ -139,8 +139,8 @@ Open (each sign-off miss stands in `signoff/pending` with its figure and cause):
   banks, where no repair buffer can stand; the global-route stage of commit
   `47eb5f9` closes those channels to M2 to M4, and at global route no net
   takes M3 there (overflow A 195 to 226, B 130 to 171). The other four are
-  INVx2 outputs with two loads about 120 um apart, the column's request
-  nets to its two banks, which cross the same channels. Four attempts are
+  INVx2 outputs on `u_column3`'s request nets to its two banks, each with
+  109 to 119 um of M3 up the same channels. Four attempts are
   listed in `signoff/pending`.
 - Port skew at SS is 66.0 ps against 50 ps: the 301 request registers arrive
   661.5 to 692.1 ps against the mean of 727.5 ps, which the request queue's
