@@ -75,6 +75,8 @@ Own checks on the same database:
   at SS (reported).
 - ``make tile-ir``: PASS, VDD 0.915% and VSS 1.600% (sums with the bank
   1.283% and 1.974%), 1,066 s.
+- ``make scan-sim`` on this database's netlist and chain report: PASS, 16
+  of 16 chains, 1,308 s.
 - ``make flat-timing``: stops in both modes at SS and FF before timing, on
   six loaded drivers without parasitics, the four open nets below (one of
   them, ``column_req_data[143]``, read with the bank's net behind its

@@ -104,7 +104,11 @@ Closed:
   (`make check-cases`).
 - The scan shift simulation passes every chain of both final netlists (4 bank
   chains; the routed and repaired tile's 16 chains with the eight bank
-  netlists inside, in 1,721 s; the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds").
+  netlists inside, in 1,721 s; the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds"),
+  and again on the newest signed-off tile's netlist (16 of 16 chains,
+  1,308 s; the run record "Tile: revision A signed off on the tree stage of
+  a14c346, nets left without wires, the bank channels closed to the lower
+  layers, and the request registers centred on the mean").
   The four-state simulation passes. The bench's march, func and stream runs
   pass on the routed and repaired tile's final netlist with the bank's final
   netlist in all eight places (`make gate-tests`, the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds"). Each own
