@@ -77,6 +77,11 @@ Own checks on the same database:
   1.283% and 1.974%), 1,066 s.
 - ``make scan-sim`` on this database's netlist and chain report: PASS, 16
   of 16 chains, 1,308 s.
+- ``make gate-tests`` on this database's netlist with the bank's in all
+  eight places: PASS, 3 of 3 (build 2,309 s; march 8,561 ``clk`` cycles,
+  1,484 s, ``march_cycles`` 2,567; func 13,089 cycles, 2,517 s; stream
+  7,112 cycles, 1,291 s, 1,000 accesses per 1,000 cycles), two jobs beside
+  the routing run.
 - ``make flat-timing``: stops in both modes at SS and FF before timing, on
   six loaded drivers without parasitics, the four open nets below (one of
   them, ``column_req_data[143]``, read with the bank's net behind its

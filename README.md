@@ -41,10 +41,10 @@ round left without wires; port skew at SS is 66.0 ps against 50 ps; slew
 exceeds 320 ps at SS on 12 pins; and IR drop stays open on the command's one
 node a bank. The flow of commit `b94edac` addresses the open nets, the slew
 pins and the port skew; revision A is being routed with it and has not been
-signed off. Flat timing, the gate-level sequences, the scan shift
-simulation and the hand-off views are of the signed-off database of
-`d4adea4`, unless a row names the newer run; the pin comparison has run only
-on grid-stage abstracts. Revision B is built through global route only.
+signed off. The gate-level sequences and the scan shift simulation pass on
+its netlist, `make tile-ir` passes on it, and flat timing stops on its four
+open nets; the hand-off views are of the signed-off database of `d4adea4`,
+and the pin comparison has run only on grid-stage abstracts. Revision B is built through global route only.
 
 | target | requirement | measured | where |
 |---|---|---|---|
@@ -111,7 +111,12 @@ Closed:
   layers, and the request registers centred on the mean").
   The four-state simulation passes. The bench's march, func and stream runs
   pass on the routed and repaired tile's final netlist with the bank's final
-  netlist in all eight places (`make gate-tests`, the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds"). Each own
+  netlist in all eight places (`make gate-tests`, the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds"),
+  and again on the newest signed-off tile's netlist (march 8,561, func
+  13,089 and stream 7,112 `clk` cycles; the run record "Tile: revision A
+  signed off on the tree stage of a14c346, nets left without wires, the bank
+  channels closed to the lower layers, and the request registers centred on
+  the mean"). Each own
   check has been seen to fail on a bad input.
 - RTL freeze, with the tile outline derived from the routed bank and the
   band's measured wiring (`doc/spec.rst`, RTL freeze and outline). The
@@ -212,10 +217,10 @@ Open (each sign-off miss stands in `signoff/pending` with its figure and cause):
 - The build folder was lost with its machine, twice. From the sources of
   commit `8aa6178` the bank was rebuilt and passes sign-off again (SIGNOFF
   PASS, 29 passed, same figures), and both revisions were rebuilt through
-  global route, repeating their figures. Flat timing, the gate-level
-  sequences, the scan shift simulation and the hand-off have not been run
-  again on a routed database since the first loss, except where a row above
-  names the newer sign-off run.
+  global route, repeating their figures. The gate-level sequences, the scan
+  shift simulation and `make tile-ir` have run again on the newest
+  signed-off tile and pass; flat timing stops there on its four open nets,
+  and the hand-off has not run again since the first loss.
 - The design is not signed off.
 
 ## Building and testing
