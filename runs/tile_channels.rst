@@ -280,6 +280,16 @@ iteration ended with 4,792 violations (4,846 on the same tree with the
 channels open), and it was then stopped, so that the routing time goes to
 the tree stage with the request registers centred: revision A's
 ``5_2_eco`` stage from the global-route database of the third table's
-middle column, at 14 threads, started at 04:06 UTC. Neither revision has
-been routed to its end with these changes, and none of them is signed
-off.
+middle column, at 14 threads, started at 04:06 UTC. Its first detailed
+route took 90 minutes (violations by iteration 4,864, 397, 116, 0), and the
+stage's report on its extraction, before repair, reads setup +2.4 ps at SS,
+hold -9.8 ps at FF and 52 slew lines (59 on the earlier tree). Of the 52, 30
+are INVx2 outputs in the columns, 29 of them with two loads 118 to 146 um
+apart (the request nets to a column's two banks) and one with one load
+168 um off; 11 are inputs of the band's buffers on row-0 return nets whose
+buffer lies 193 to 209 um from the repeater; 9 lie in the BIST sequencer
+(320.4 to 324.8 ps), and 2 elsewhere. The return nets' wires up the
+channels are gone from the list. Its first repair round (367 new cells, 781 nets changed, all 781
+given guides by the whole-tile global route, overflow 167) was routing when
+this record was written. Neither revision has been routed to its end with
+these changes, and none of them is signed off.
