@@ -288,8 +288,10 @@ are INVx2 outputs in the columns, 29 of them with two loads 118 to 146 um
 apart (the request nets to a column's two banks) and one with one load
 168 um off; 11 are inputs of the band's buffers on row-0 return nets whose
 buffer lies 193 to 209 um from the repeater; 9 lie in the BIST sequencer
-(320.4 to 324.8 ps), and 2 elsewhere. The return nets' wires up the
-channels are gone from the list. Its first repair round (367 new cells, 781 nets changed, all 781
+(320.4 to 324.8 ps), and 2 elsewhere. On the earlier tree the misses on
+the channels' wires showed only after the first round, on the inputs of the
+buffers that it added, so this list does not yet show whether the channels'
+closure cures them. Its first repair round (367 new cells, 781 nets changed, all 781
 given guides by the whole-tile global route, overflow 167) was routing when
 this record was written. Neither revision has been routed to its end with
 these changes, and none of them is signed off.
