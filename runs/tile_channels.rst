@@ -116,14 +116,31 @@ Two tries on the routed database, in scratch sessions:
    minutes on four threads), and was stopped, since a route in a session
    that read the routed database back is what the stage avoids.
 
-Change (``flow/tile/eco.tcl``, commit ``47eb5f9``): each round takes its
-guides from a global route of the whole tile by CUGR, after
+First change (``flow/tile/eco.tcl``, commit ``47eb5f9``): each round took
+its guides from a global route of the whole tile by CUGR, after
 ``pin_access``, with the layer reserves of the global-route stage (now in
 ``flow/tile/route_layers.tcl``, which both stages read), and the nets that
-keep their wires drop their guides as before. After each round's route,
-any signal net of two pins or more without a wire is routed again the same
-way, once; a net still without a wire stops the stage with an error
-(``FLW-31``), as does one in the final database (``FLW-32``).
+keep their wires dropped their guides as before. After each round's route,
+any signal net of two pins or more without a wire was to be routed again
+the same way, once, and a net still without a wire stops the stage with an
+error (``FLW-31``), as does one in the final database (``FLW-32``). In the
+routing run below, the whole-tile global route of round 1 (overflow 167,
+guides for all 781 nets without wires) was followed by the router's
+crash: signal 11 while it loaded the guides on M1, 8,211 s into the stage,
+with a peak of 26.4 GB, so not for want of memory. In a fresh session the
+router had loaded such guides and run for ten minutes without a fault
+(try 2 above, stopped); in the routing session, after the first detailed
+route, it crashed.
+
+Second change (``flow/tile/eco.tcl``): the rounds
+take their guides from the incremental global route again, and a net left
+with neither wire nor guide gets guides by hand: the bounding box of its
+pins, 3 um wider on each side, on M1 to M7. The same check and the same
+errors follow each round's route. Tried in a fresh session on the signed-off
+database (the four nets given such guides, every other net's guides
+dropped, the router at 14 threads, started at 06:50 UTC): still in its first
+iteration when this record was written. The stage with this change has
+not run.
 
 The bank channels
 -----------------
@@ -273,11 +290,11 @@ its return registers 3.3 to 39.2 ps before it.
 What runs next
 --------------
 
-Revision A's routing and repair with the channels closed and the new
-repair rounds, on the tree stage before the request-gate change, was
+Revision A's routing and repair with the channels closed and the first
+repair change, on the tree stage before the request-gate change, was
 started at 12 threads in a scratch folder. Its first detailed-route
 iteration ended with 4,792 violations (4,846 on the same tree with the
-channels open), and it was then stopped, so that the routing time goes to
+channels open), and it was then stopped, so that the routing time went to
 the tree stage with the request registers centred: revision A's
 ``5_2_eco`` stage from the global-route database of the third table's
 middle column, at 14 threads, started at 04:06 UTC. Its first detailed
@@ -291,7 +308,6 @@ buffer lies 193 to 209 um from the repeater; 9 lie in the BIST sequencer
 (320.4 to 324.8 ps), and 2 elsewhere. On the earlier tree the misses on
 the channels' wires showed only after the first round, on the inputs of the
 buffers that it added, so this list does not yet show whether the channels'
-closure cures them. Its first repair round (367 new cells, 781 nets changed, all 781
-given guides by the whole-tile global route, overflow 167) was routing when
-this record was written. Neither revision has been routed to its end with
-these changes, and none of them is signed off.
+closure cures them. Its first repair round (367 new cells, 781 nets changed) then ended in
+the router's crash described above. Neither revision has been routed to
+its end with these changes, and none of them is signed off.

@@ -80,6 +80,8 @@ proc repair_round {round} {
     dict set old_insts [$inst getName] [[$inst getMaster] getName]
   }
 
+  global_route -start_incremental
+
   repair_design -slew_margin 10 -verbose
   repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
   unset_case_analysis [get_ports {scan_en test_mode}]
@@ -147,6 +149,8 @@ proc repair_round {round} {
   }
   puts "post-route repair, round $round: $new_insts new cells, $changed nets changed"
 
+  # New guides for the changed nets; the others keep the first global route's.
+  global_route -end_incremental
   global_connect
   if {!$changed} {
     return 0
@@ -156,15 +160,19 @@ proc repair_round {round} {
   # The router keeps what it routed in this session and takes a net that has wires as routed:
   # its first three iterations route only the nets without wires, and the later ones rip up a
   # routed net only where it meets a marker. The nets that the repair left alone lose their
-  # guides and keep their wires; the changed nets lose any wires left and take their guides from
-  # a global route of the whole tile.
+  # guides and keep their wires; the changed nets lose any wires left and keep the incremental
+  # global route's guides.
   #
-  # The guides came from an incremental global route until the routed tile of commit e85e643:
-  # its second round left four changed nets (column_req_data[143], u_column0/_0790_,
-  # u_req_in/_2520_ and u_req_in/net17558) with neither wire nor guide, the router counted no
-  # violation, and sign-off read them as opens and as nets without parasitics. An incremental
-  # global route with those nets marked changed gave them no guide either, and a global route of
-  # the whole tile by CUGR, as in the global route stage, gave them 35.
+  # On the routed tile of commit e85e643 the second round left four changed nets
+  # (column_req_data[143], u_column0/_0790_, u_req_in/_2520_ and u_req_in/net17558) with neither
+  # wire nor guide: the router counted no violation, and sign-off read them as opens and as nets
+  # without parasitics. An incremental global route with those nets marked changed gave them no
+  # guide either; a global route of the whole tile by CUGR gave them 35, but run in this session
+  # after the first detailed route it took the router down (signal 11 while it loaded the guides,
+  # 8,211 s into the stage). So a net left without wire or guide gets guides by hand: its pins'
+  # bounding box, 3 um wider on each side, on M1 to M7 (the run record "Tile: revision A signed
+  # off on the tree stage of a14c346, nets left without wires, the bank channels closed to the
+  # lower layers, and the request registers centred on the mean" gives what was tried).
   set destroyed 0
   set kept 0
   set unrouted 0
@@ -192,6 +200,9 @@ proc repair_round {round} {
     # Once more for what the router left, before the stage gives up.
     puts "detailed route, round $round: [llength $missing] nets still without wires, routed again:\
  [lrange [lmap net $missing {$net getName}] 0 9]"
+    foreach net $missing {
+      $net clearGuides
+    }
     route_unwired $round
     set missing [unwired_nets]
     if {[llength $missing]} {
@@ -217,22 +228,37 @@ proc unwired_nets {} {
   return $nets
 }
 
-# Guides for every net from a global route of the whole tile, dropped again on the nets that keep
-# their wires, and the detailed route of the nets without wires.
+# Guides by hand for each net without wire or guide, then the detailed route of the nets without
+# wires.
 proc route_unwired {round} {
   set reports $::env(BUILD_DIR)/reports
-  pin_access
-  global_route -use_cugr -allow_congestion
+  set tech [ord::get_db_tech]
+  set margin [ord::microns_to_dbu 3.0]
   set guided 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    if {[$net getWire] ne "NULL"} {
-      $net clearGuides
-    } else {
-      incr guided
+  foreach net [unwired_nets] {
+    if {[llength [$net getGuides]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
     }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set box [odb::new_Rect [expr {[tcl::mathfunc::min {*}$xs] - $margin}] \
+      [expr {[tcl::mathfunc::min {*}$ys] - $margin}] [expr {[tcl::mathfunc::max {*}$xs] + $margin}] \
+      [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+    foreach name {M1 M2 M3 M4 M5 M6 M7} {
+      set layer [$tech findLayer $name]
+      odb::dbGuide_create $net $layer $layer $box 0
+    }
+    incr guided
   }
-  puts "detailed route, round $round: $guided nets without wires have guides"
+  puts "detailed route, round $round: $guided nets without wire or guide get guides by hand"
   set options {}
   if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {
     lappend options -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)

@@ -39,9 +39,9 @@ It ends SIGNOFF FAIL: 22 checks pass, DRC, slack (setup +19.9 ps at SS, hold
 them; routing, LVS and parasitics fail on four nets that the second repair
 round left without wires; port skew at SS is 66.0 ps against 50 ps; slew
 exceeds 320 ps at SS on 12 pins; and IR drop stays open on the command's one
-node a bank. The flow of commit `b94edac` addresses the open nets, the slew
-pins and the port skew; revision A is being routed with it and has not been
-signed off. The gate-level sequences and the scan shift simulation pass on
+node a bank. The flow now addresses the open nets, the slew pins and the
+port skew; revision A's routing run with it crashed in its first repair
+round, and has not been repeated. The gate-level sequences and the scan shift simulation pass on
 its netlist, `make tile-ir` passes on it, and flat timing stops on its four
 open nets; the hand-off views are of the signed-off database of `d4adea4`,
 and the pin comparison has run only on grid-stage abstracts. Revision B is built through global route only.
@@ -140,9 +140,12 @@ Open (each sign-off miss stands in `signoff/pending` with its figure and cause):
   their guides from an incremental global route; routing, LVS and
   parasitics fail on them. An incremental global route with the four marked
   changed gave them no guide either, and a whole-tile global route by CUGR
-  gave them 35. The repair stage of commit `47eb5f9` takes each round's
-  guides from such a route and stops on any net left without wires; not yet
-  run to its end.
+  gave them 35; taken into each repair round, that route made the router
+  crash (signal 11 while loading guides) in the routing run of revision A
+  with the changes below. The repair stage now keeps the incremental
+  guides, gives a net left with neither wire nor guide guides by hand over
+  its pins' bounding box, and stops with an error on a net still without
+  wires; it has not run.
 - Slew exceeds 320 ps at SS on 12 pins (worst 395.5 ps). Eight are row-0
   return nets drawn on M2 and M3 alone up the channels between the row-1
   banks, where no repair buffer can stand; the global-route stage of commit
@@ -157,8 +160,10 @@ Open (each sign-off miss stands in `signoff/pending` with its figure and cause):
   buffers ahead of the request gate until its registers' mean is within
   15 ps of the mean: at global route on A they lie 738.5 to 775.8 ps against
   767.0 ps (setup +3.6 ps, hold +11.6 ps, overflow 241); B's request
-  registers were already after the mean and take none. Revision A is being
-  routed with these changes; neither revision is signed off with them.
+  registers were already after the mean and take none. Revision A's routing
+  run with these changes routed clean in its first route (setup +2.4 ps,
+  hold -9.8 ps, 52 slew lines before repair) and then crashed in its first
+  repair round (item above); neither revision is signed off with them.
 - IR drop. Sign-off's command hangs each bank's power on one node at the
   bank's centre (item marked `tool:`): VDD 4.13% and VSS 4.18% there, while
   every one of its 1,993,142 standard-cell nodes stays under 1.07%.
