@@ -138,8 +138,9 @@ with neither wire nor guide gets guides by hand: the bounding box of its
 pins, 3 um wider on each side, on M1 to M7. The same check and the same
 errors follow each round's route. Tried in a fresh session on the signed-off
 database (the four nets given such guides, every other net's guides
-dropped, the router at 14 threads, started at 06:50 UTC): still in its first
-iteration when this record was written. The stage with this change has
+dropped, the router at 14 threads, started at 06:50 UTC): 30% of its first
+iteration with 108 violations at 07:05 UTC, when this record was last
+written; its end was not seen. The stage with this change has
 not run.
 
 The bank channels
