@@ -55,7 +55,7 @@ and the pin comparison has run only on grid-stage abstracts. Revision B is built
 | ten-pass March C- | at most 2,700 cycles | 2,567 | bench `+test=march` |
 | link throughput | at least 995 accesses per 1,000 cycles | 1,000 | bench `+test=stream` |
 | read latency | at most 9 cycles | 8, checked on every read | bench, all runs; `make targets` |
-| array and functional tests on the signed-off netlists | pass | every bench run (march and func among them, four start states each) passes on the bank's routed netlist and on the tile's routed netlist with the banks as RTL, in sign-off's gate simulation | the run record "Tile to detailed route and sign-off" |
+| array and functional tests on the signed-off netlists | pass | every bench run passes in sign-off's gate simulation (tile netlist with the banks as RTL, sign-off run at `e85e643`); `make gate-tests` (march, func, stream) passes on the newest routed tile's netlist with the bank's routed netlist in all eight places | the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean" |
 | cells per bank | about 22,000 (ceiling 44,000) | 17,236 standard cells synthesised at `FAIL_LOG_DEPTH` 6 (17,241 with the five SRAMs), 21,577 placed after the tree and repair | the run record "Bank, placement to GDS" |
 | top's own cells | about 18,000 (ceiling 36,000) | 26,197 synthesised (the return chain's 891 OR2 cells in place of 297 OR4), 38,040 after the tree, hold repair, routing and two post-route repair rounds | the run record "Tile: the return OR chain kept through synthesis, and the request gate's clock", `make targets` on the sign-off run of the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean" |
 | all cells | about 194,000 | 164,085 standard cells synthesised (8 x 17,236 + 26,197), 164,125 with the 40 SRAMs; the specification (Capacity, cell count) gives why | run records |
@@ -66,9 +66,9 @@ and the pin comparison has run only on grid-stage abstracts. Revision B is built
 | clock skew and insertion, bank | none stated | skew 57.6 ps, mean insertion 263 ps at SS | the run record "Bank, placement to GDS" |
 | clock skew and insertion, tile | none stated | skew 146.4 ps, insertion 727.5 ps at SS, from sign-off's report; port skew 66.0 ps against sign-off's 50 ps | `make targets`, the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean" |
 | static IR drop | at most 3% per rail, bank and top together | bank 0.37% and 0.37% (of its 0.75% share); top, sign-off's figure VDD 4.13% and VSS 4.18%, each at one node at a bank's centre (sums 4.50% and 4.56%, `make targets` fails), with every other node under 1.07% in the same run (signoff 1.6d); the own check `make tile-ir`, each bank's current at the vias on its M6 pins: VDD 0.915%, VSS 1.600% (sums 1.283% and 1.974%), PASS, on the newest signed-off tile as on the earlier one | the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds" |
-| DRC, LVS | no class of error beyond a stock block's | bank clean; tile DRC clean on the 448 windows that sign-off checks; LVS and the router check find four open nets, which the second repair round left without wires (the repair stage now takes its guides from a whole-tile global route and stops on a net without wires) | the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean" |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (tile); 27 of 30, 95% in control (bank) | `signoff run --only mutants` |
-| coverage | 90% lines and branches | 99.2% lines, 98.8% branches | `signoff run --only coverage` |
+| DRC, LVS | no class of error beyond a stock block's | bank clean; tile DRC clean on the 448 windows that sign-off checks; LVS and the router check find four open nets, which the second repair round left without wires (the repair stage now gives such a net guides by hand and stops on a net still without wires; not yet run) | the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean" |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (tile); 27 of 30, 95% in control (bank) | tile: the sign-off run at `e85e643` of the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean"; bank: the run record "Bank, placement to GDS" |
+| coverage | 90% lines and branches | 99.2% lines (736 of 742), 98.8% branches (340 of 344) | the sign-off run at `e85e643` of the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean" |
 
 ## Closed and open
 
