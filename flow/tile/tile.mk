@@ -1,5 +1,5 @@
 .PHONY: tile tile-synth tile-abstract tile-floorplan tile-pdn tile-farms tile-place tile-cts tile-route \
-	tile-eco tile-final tile-views tile-pictures tile-lef tile-early tile-early-placed tile-clean tile-b
+	tile-eco tile-vt tile-final tile-views tile-pictures tile-lef tile-early tile-early-placed tile-clean tile-b
 
 # REVISION
 # Revision B cedes a strip along the notch's south edge. It builds in its own folder with its own
@@ -40,11 +40,13 @@ TILE_ROUTE_ITERATIONS ?=
 # The post-route repair stage keeps this much hold margin (ps) at the fast corner, and runs up to
 # TILE_ECO_ROUNDS rounds of repair and route, each on the previous route's extraction. Its
 # detailed routes run to their end unless TILE_ECO_ITERATIONS, counted from 0, stops each after
-# that iteration. Fill and the views take TILE_FINAL_SOURCE: the repaired database or 5_route.
+# that iteration. Then the slew ECO gives a driver still over the slew limit the next faster
+# threshold of the same cell, with no wire changed. Fill and the views take TILE_FINAL_SOURCE: the
+# database after the slew ECO, the repaired database (5_2_eco) or 5_route.
 TILE_ECO_HOLD_MARGIN ?= 10
 TILE_ECO_ROUNDS      ?= 2
 TILE_ECO_ITERATIONS  ?=
-TILE_FINAL_SOURCE    ?= 5_2_eco
+TILE_FINAL_SOURCE    ?= 5_3_vt
 
 tile: tile-views tile-picture tile-pictures tile-early-placed
 
@@ -56,6 +58,7 @@ tile-place: $(TILE_BUILD)/3_place.odb
 tile-cts: $(TILE_BUILD)/4_cts.odb
 tile-route: $(TILE_BUILD)/5_route.odb
 tile-eco: $(TILE_BUILD)/5_2_eco.odb
+tile-vt: $(TILE_BUILD)/5_3_vt.odb
 tile-final: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds
 tile-views: $(addprefix $(TILE_BUILD)/views/sb_tile,.lef _slow.lib _typical.lib _fast.lib .v .gds)
 tile-lef: $(TILE_BUILD)/sb_tile.lef
@@ -147,6 +150,11 @@ $(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/5_1_grt.odb $(TILE_FLOW)/route.tcl
 $(TILE_BUILD)/5_2_eco.odb: $(TILE_BUILD)/5_1_grt.odb $(TILE_FLOW)/eco.tcl $(TILE_FLOW)/route_layers.tcl $(TILE_FLOW)/report.tcl \
 		$(TILE_LOADS)
 	$(call tile_stage,5_2_eco,eco.tcl)
+
+# Slew ECO: a driver over the slew limit on the repaired wires gets the same cell at the next faster
+# threshold, which has the same footprint and pins, so no wire changes.
+$(TILE_BUILD)/5_3_vt.odb: $(TILE_BUILD)/5_2_eco.odb $(TILE_FLOW)/eco_vt.tcl $(TILE_FLOW)/report.tcl $(TILE_LOADS)
+	$(call tile_stage,5_3_vt,eco_vt.tcl)
 
 $(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/$(TILE_FINAL_SOURCE).odb $(TILE_FLOW)/final.tcl $(TILE_FLOW)/report.tcl \
 		$(TILE_LOADS)

@@ -242,7 +242,8 @@ OpenROAD, Verilator, KLayout, Python 3, and `rumur` for the protocol models
 | `make cases`, `make check-cases` | regenerate or check `tests/cases/` from `model/gen_cases.py` |
 | `make bench`, `make mutants` | the bench and the mutants through `signoff` |
 | `make bank`, `make tile`, `make tile-b` | each level to GDS and views, one database per stage under `build/` (`tile-b` is revision B, in `build/tile_b/`) |
-| `make -f flow/Makefile tile-eco` | the detailed route of the global route's database and, in the same session, up to two rounds of post-route repair (slew, setup, hold on the extracted wires), each followed by a detailed route of the changed nets; fill and views take this database (`TILE_FINAL_SOURCE=5_2_eco`) |
+| `make -f flow/Makefile tile-eco` | the detailed route of the global route's database and, in the same session, up to two rounds of post-route repair (slew, setup, hold on the extracted wires), each followed by a detailed route of the changed nets |
+| `make -f flow/Makefile tile-vt` | the slew ECO on the repaired database: a driver still over the slew limit gets the same cell at the next faster threshold (same footprint and pins, no wire changed); fill and views take this database (`TILE_FINAL_SOURCE=5_3_vt`) |
 | `make -k signoff` | both levels from their sources, each level's full `signoff run`, then the own checks (hours) |
 | `make scan-sim`, `make xsim`, `make gate-tests`, `make flat-timing`, `make targets`, `make targets-b`, `make tile-ir`, `make pin-compare` | the own checks, below |
 | `make bank-picture`, `make tile-picture` | layout pictures of the placed databases |
