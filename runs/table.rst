@@ -500,3 +500,13 @@ flow's own figure on placement estimates.
      - not reached
      - not counted
      - ``tile_channels.rst``
+   * - tile A, channels closed, request registers centred, routed and repaired in two rounds (``d563713``)
+     - tile
+     - sign-off (routing, clocks and SDC checks not reported when recorded)
+     - +23.5
+     - 0.0
+     - +10.0
+     - 241
+     - PASS (448 windows)
+     - not counted
+     - ``tile_route_a.rst``

@@ -11,7 +11,7 @@ pseudo-request generator with a MISR for functional tests, a fail-bit-map
 collector and an AHB-Lite slave. The tile wraps around the tag pipeline's
 notch and ships in two outline revisions.
 
-![Tile, revision A, routed with the tree stage of commit a14c346 and repaired in two rounds in the routing session, with fill (sign-off not passed; the picture drawn from that database is byte for byte the one drawn from the routed tile of a119526, whose file it is): eight banks (blue) in two rows under the band and the west arm (brown, filled), the notch (hatched), the pin rows (dark red) and the M8 and M9 straps](runs/tile_chain_final.png)
+![Tile, revision A, routed with the bank channels closed and the request registers centred, repaired in two rounds in the routing session, with fill (sign-off not passed): eight banks (blue) in two rows under the band and the west arm (brown, filled), the notch (hatched), the pin rows (dark red) and the M8 and M9 straps](runs/tile_route_a_final.png)
 
 The specification is in `doc/`: `spec.rst` (structure, pipelines, floorplan,
 clocking, budgets), `interface.rst` (every port and register, fully enough to
@@ -26,38 +26,43 @@ the run named in each row. The bank is signed off (SIGNOFF PASS, rebuilt from
 the sources of commit `749e9b8` with the same figures as before).
 
 The tile's figures come from revision A routed with the tree stage of
-commit `a14c346` (BUFx12f leaves, gate clocks delayed where their enables
-keep little setup slack), the detailed router to its end with no violation,
-and two rounds of post-route repair and routing in the same session, with
-fill, parasitics, GDS and views written by the flow of commit `e85e643`; and
-one full `signoff run signoff/tile.toml -j 8 --record` on it at commit
-`e85e643`, every check in both modes (the run record "Tile: revision A signed
-off on the tree stage of a14c346, nets left without wires, the bank channels
-closed to the lower layers, and the request registers centred on the mean").
-It ends SIGNOFF FAIL: 22 checks pass, DRC, slack (setup +19.9 ps at SS, hold
-+10.0 ps at FF), placement, grid, power, macros and the logic checks among
-them; routing, LVS and parasitics fail on four nets that the second repair
-round left without wires; port skew at SS is 66.0 ps against 50 ps; slew
-exceeds 320 ps at SS on 12 pins; and IR drop stays open on the command's one
-node a bank. The flow now addresses the open nets, the slew pins and the
-port skew; revision A's routing run with it crashed in its first repair
-round, and has not been repeated. The gate-level sequences and the scan shift simulation pass on
-its netlist, `make tile-ir` passes on it, and flat timing stops on its four
-open nets; the hand-off views are of the signed-off database of `d4adea4`,
-and the pin comparison has run only on grid-stage abstracts. Revision B is built through global route only.
+commit `b94edac` (request registers centred on the mean arrival) and the
+global-route stage of `47eb5f9` (the channels between the row-1 banks closed
+to M2 to M4), the detailed router to its end with no violation, and two
+rounds of post-route repair and routing in the same session by the repair
+stage of `efc5cef` (guides by hand for the eight nets left with neither wire
+nor guide, all routed); fill, GDS and views by the flow of `3439799`; and one
+full `signoff run signoff/tile.toml -j 14 --record` on it at commit
+`d563713` (the run record "Tile: revision A routed and repaired with the bank channels closed and the request registers centred"). By the time this README was written that run had reported
+every check but routing, clocks and the SDC checks: 16 checks pass, slack
+(every setup, hold and gating check in both modes at every corner) and DRC
+among them; LVS and parasitics now find nothing wrong and fail only on
+their pending rows, which are removed; slew exceeds 320 ps on one pin by
+1.6 ps (12 pins before), which the new slew ECO stage (`d563713`) removes in
+its own report but which has not been signed off; and IR drop stays open on
+the command's one node a bank. The repair stage's own report on the
+database reads setup +28.3 ps at SS and hold +10.0 ps at FF. The scan shift
+simulation passes on its netlist; `make targets`, `make tile-ir`, flat
+timing and the gate-level sequences have not run on it (their last results,
+below, are of the previous signed-off tile, the run record "Tile: revision A
+signed off on the tree stage of a14c346, nets left without wires, the bank
+channels closed to the lower layers, and the request registers centred on
+the mean", commit `e85e643`). The hand-off views are of the signed-off
+database of `d4adea4`, and the pin comparison has run only on grid-stage
+abstracts. Revision B is built through global route only.
 
 | target | requirement | measured | where |
 |---|---|---|---|
 | core clock, bank | 1.0 GHz, SS | setup +2.5 ps, hold +5.3 ps (FF), extracted | the run record "Bank, placement to GDS" |
-| core clock, tile | 1.0 GHz, SS | setup +19.9 ps at SS, hold +10.0 ps at FF, every setup, hold and gating check passing in both modes at every corner; four nets without wires have no parasitics, so the figure is not final | the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean" |
+| core clock, tile | 1.0 GHz, SS | sign-off's slack check passes, every setup, hold and gating check in both modes at every corner (36 of 36); the repair stage's own report on the same database: setup +28.3 ps at SS, hold +10.0 ps at FF | the run record "Tile: revision A routed and repaired with the bank channels closed and the request registers centred" |
 | fabric clock | 500 MHz | met at placement, crossings over 600 ps inside their 1 ns bound | the run record "Tile placement, revision A" |
-| flat timing across both levels | setup and hold met | not run to a figure on the newest signed-off tile: `make flat-timing` stops in both modes at both corners on six loaded drivers without parasitics, the four open nets; on the routed tile of `d4adea4` it failed only on that tile's own two sign-off misses (func setup -1.4 ps at SS, hold -23.8 ps at FF), with setup +167.8 ps and hold +1.9 ps across the bank boundary | the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean", the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds" |
+| flat timing across both levels | setup and hold met | not run on the newest signed-off tile; on the previous one (`e85e643`) `make flat-timing` stopped in both modes at both corners on six loaded drivers without parasitics, that tile's four open nets; on the routed tile of `d4adea4` it failed only on that tile's own two sign-off misses (func setup -1.4 ps at SS, hold -23.8 ps at FF), with setup +167.8 ps and hold +1.9 ps across the bank boundary | the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean", the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds" |
 | ten-pass March C- | at most 2,700 cycles | 2,567 | bench `+test=march` |
 | link throughput | at least 995 accesses per 1,000 cycles | 1,000 | bench `+test=stream` |
 | read latency | at most 9 cycles | 8, checked on every read | bench, all runs; `make targets` |
-| array and functional tests on the signed-off netlists | pass | every bench run passes in sign-off's gate simulation (tile netlist with the banks as RTL, sign-off run at `e85e643`); `make gate-tests` (march, func, stream) passes on the newest routed tile's netlist with the bank's routed netlist in all eight places | the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean" |
+| array and functional tests on the signed-off netlists | pass | every bench run passes in sign-off's gate simulation (tile netlist with the banks as RTL, 22 of 22 in the sign-off run at `d563713`); `make gate-tests` (march, func, stream) passed on the previous signed-off tile's netlist (`e85e643`) with the bank's routed netlist in all eight places, and has not run on the newest | the run record "Tile: revision A routed and repaired with the bank channels closed and the request registers centred", the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean" |
 | cells per bank | about 22,000 (ceiling 44,000) | 17,236 standard cells synthesised at `FAIL_LOG_DEPTH` 6 (17,241 with the five SRAMs), 21,577 placed after the tree and repair | the run record "Bank, placement to GDS" |
-| top's own cells | about 18,000 (ceiling 36,000) | 26,197 synthesised (the return chain's 891 OR2 cells in place of 297 OR4), 38,040 after the tree, hold repair, routing and two post-route repair rounds | the run record "Tile: the return OR chain kept through synthesis, and the request gate's clock", `make targets` on the sign-off run of the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean" |
+| top's own cells | about 18,000 (ceiling 36,000) | 26,197 synthesised (the return chain's 891 OR2 cells in place of 297 OR4), 38,173 after the tree, hold repair, routing and two post-route repair rounds (the repair stage's report) | the run record "Tile: the return OR chain kept through synthesis, and the request gate's clock", the run record "Tile: revision A routed and repaired with the bank channels closed and the request registers centred" |
 | all cells | about 194,000 | 164,085 standard cells synthesised (8 x 17,236 + 26,197), 164,125 with the 40 SRAMs; the specification (Capacity, cell count) gives why | run records |
 | bank utilization | 54% | 53.4% routed | the run record "Bank, placement to GDS" |
 | channels between banks | at most 12 um | 11.904 um between columns, 12 um between rows | `flow/tile/floorplan.tcl` |
@@ -66,7 +71,7 @@ and the pin comparison has run only on grid-stage abstracts. Revision B is built
 | clock skew and insertion, bank | none stated | skew 57.6 ps, mean insertion 263 ps at SS | the run record "Bank, placement to GDS" |
 | clock skew and insertion, tile | none stated | skew 146.4 ps, insertion 727.5 ps at SS, from sign-off's report; port skew 66.0 ps against sign-off's 50 ps | `make targets`, the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean" |
 | static IR drop | at most 3% per rail, bank and top together | bank 0.37% and 0.37% (of its 0.75% share); top, sign-off's figure VDD 4.13% and VSS 4.18%, each at one node at a bank's centre (sums 4.50% and 4.56%, `make targets` fails), with every other node under 1.07% in the same run (signoff 1.6d); the own check `make tile-ir`, each bank's current at the vias on its M6 pins: VDD 0.915%, VSS 1.600% (sums 1.283% and 1.974%), PASS, on the newest signed-off tile as on the earlier one | the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds" |
-| DRC, LVS | no class of error beyond a stock block's | bank clean; tile DRC clean on the 448 windows that sign-off checks; LVS and the router check find four open nets, which the second repair round left without wires (the repair stage now gives such a net guides by hand and stops on a net still without wires; not yet run) | the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean" |
+| DRC, LVS | no class of error beyond a stock block's | bank clean; tile DRC clean on the 448 windows that sign-off checks, LVS finds no open or short (the four open nets of the previous sign-off are gone); sign-off's routing check had not reported when this README was written | the run record "Tile: revision A routed and repaired with the bank channels closed and the request registers centred" |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (tile); 27 of 30, 95% in control (bank) | tile: the sign-off run at `e85e643` of the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean"; bank: the run record "Bank, placement to GDS" |
 | coverage | 90% lines and branches | 99.2% lines (736 of 742), 98.8% branches (340 of 344) | the sign-off run at `e85e643` of the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean" |
 
@@ -85,20 +90,17 @@ Closed:
   `signoff run signoff/bank.toml`, rebuilt from the sources of commit
   `6a80b6f`, gives SIGNOFF PASS, every check in both modes
   (the run record "Bank, placement to GDS").
-- The tile (revision A) is routed with the tree stage of commit `a14c346`
-  and repaired in two rounds in the routing session: the detailed router
-  ended with no violation after the first route and after each round. On
-  that database `signoff run signoff/tile.toml` (signoff 1.6d, commit
-  `e85e643`) passes DRC, slack (setup +19.9 ps, hold +10.0 ps), bench,
+- The tile (revision A) is routed with the bank channels closed and the
+  request registers centred, and repaired in two rounds in the routing
+  session: the detailed router ended with no violation after the first
+  route and after each round, and no net is left without a wire. On that
+  database `signoff run signoff/tile.toml` (signoff 1.6d, commit `d563713`)
+  passes slack (every check, both modes, every corner), DRC, bench,
   coverage, mutants, gate simulation, size, design, structure, crossings,
-  equivalence with the synthesised netlist and the RTL, placement, macros,
-  grid, power (283.06 mW), corners, SDC, constrained endpoints, exceptions,
-  levels and goals, and clock slew now passes (the run record "Tile:
-  revision A signed off on the tree stage of a14c346, nets left without
-  wires, the bank channels closed to the lower layers, and the request
-  registers centred on the mean"). The own check `make tile-ir` passes on
-  it (VDD 0.915%, VSS 1.600%). An earlier routed tile (flow of `d4adea4`)
-  passed routing and LVS.
+  equivalence, placement, macros, grid, power and corners, and LVS and
+  parasitics find nothing wrong (the run record "Tile: revision A routed and repaired with the bank channels closed and the request registers centred").
+  On the previous signed-off tile (commit `e85e643`) the own check
+  `make tile-ir` passed (VDD 0.915%, VSS 1.600%).
 - The Murphi models of the credit link and the bank pipeline pass
   (`make model`), and the reference model and the generated cases agree
   (`make check-cases`).
@@ -134,36 +136,19 @@ Closed:
 
 Open (each sign-off miss stands in `signoff/pending` with its figure and cause):
 
-- Four open nets on the signed-off tile: `column_req_data[143]`,
-  `u_column0/_0790_`, `u_req_in/_2520_` and `u_req_in/net17558` have neither
-  wire nor guide after the second repair round, whose changed nets took
-  their guides from an incremental global route; routing, LVS and
-  parasitics fail on them. An incremental global route with the four marked
-  changed gave them no guide either, and a whole-tile global route by CUGR
-  gave them 35; taken into each repair round, that route made the router
-  crash (signal 11 while loading guides) in the routing run of revision A
-  with the changes below. The repair stage now keeps the incremental
-  guides, gives a net left with neither wire nor guide guides by hand over
-  its pins' bounding box, and stops with an error on a net still without
-  wires; it has not run.
-- Slew exceeds 320 ps at SS on 12 pins (worst 395.5 ps). Eight are row-0
-  return nets drawn on M2 and M3 alone up the channels between the row-1
-  banks, where no repair buffer can stand; the global-route stage of commit
-  `47eb5f9` closes those channels to M2 to M4, and at global route no net
-  takes M3 there (overflow A 195 to 226, B 130 to 171). The other four are
-  INVx2 outputs on `u_column3`'s request nets to its two banks, each with
-  109 to 119 um of M3 up the same channels. Four attempts are
-  listed in `signoff/pending`.
-- Port skew at SS is 66.0 ps against 50 ps: the 301 request registers arrive
-  661.5 to 692.1 ps against the mean of 727.5 ps, which the request queue's
-  other registers pull late. The tree stage of commit `b94edac` adds delay
-  buffers ahead of the request gate until its registers' mean is within
-  15 ps of the mean: at global route on A they lie 738.5 to 775.8 ps against
-  767.0 ps (setup +3.6 ps, hold +11.6 ps, overflow 241); B's request
-  registers were already after the mean and take none. Revision A's routing
-  run with these changes routed clean in its first route (setup +2.4 ps,
-  hold -9.8 ps, 52 slew lines before repair) and then crashed in its first
-  repair round (item above); neither revision is signed off with them.
+- Slew exceeds 320 ps at SS on one pin, `u_column0/_1472_/Y` at 321.6 ps,
+  an INVx2 driving two loads 117.9 um apart that neither repair round
+  buffered (12 pins, worst 395.5 ps, on the previous tree with the channels
+  open). The slew ECO stage of `d563713` swaps it to the same cell at LVT
+  with no wire changed: 0 pins over in its own report, setup and hold
+  unchanged. The database after the ECO has not been through fill, views
+  and sign-off.
+- Port skew: 66.0 ps against 50 ps at SS on the previous signed-off tile.
+  With the request registers centred, the new sign-off's timing tables
+  put the request registers at 695.1 to 725.6 ps and the return registers
+  at 686.2 to 724.1 ps against the mean 730.5 ps (at most 44.3 ps off, own
+  reading); the clocks check itself had not reported when this README was
+  written, so the row stays open (the run record "Tile: revision A routed and repaired with the bank channels closed and the request registers centred").
 - IR drop. Sign-off's command hangs each bank's power on one node at the
   bank's centre (item marked `tool:`): VDD 4.13% and VSS 4.18% there, while
   every one of its 1,993,142 standard-cell nodes stays under 1.07%.
@@ -223,9 +208,11 @@ Open (each sign-off miss stands in `signoff/pending` with its figure and cause):
   commit `8aa6178` the bank was rebuilt and passes sign-off again (SIGNOFF
   PASS, 29 passed, same figures), and both revisions were rebuilt through
   global route, repeating their figures. The gate-level sequences, the scan
-  shift simulation and `make tile-ir` have run again on the newest
-  signed-off tile and pass; flat timing stops there on its four open nets,
-  and the hand-off has not run again since the first loss.
+  shift simulation and `make tile-ir` have run again on the previous
+  signed-off tile (`e85e643`) and pass; the scan shift simulation passes on
+  the newest; flat timing, `make targets`, `make tile-ir` and the gate-level
+  sequences have not run on the newest, and the tile's hand-off has not run
+  again since the first loss (the bank's hand-off views were rebuilt).
 - The design is not signed off.
 
 ## Building and testing
