@@ -502,7 +502,7 @@ flow's own figure on placement estimates.
      - ``tile_channels.rst``
    * - tile A, channels closed, request registers centred, routed and repaired in two rounds (``d563713``)
      - tile
-     - sign-off (routing, clocks and SDC checks not reported when recorded)
+     - sign-off (FAIL on three pending rows to remove; open: IR, clock slew at TT, slew 1 pin)
      - +23.5
      - 0.0
      - +10.0

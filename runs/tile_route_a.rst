@@ -105,9 +105,12 @@ Sign-off of the routed tile
 
 The database above (before the slew ECO), signed off by
 ``signoff run signoff/tile.toml -j 14 --record --out build/signoff/tile``
-(signoff 1.6d) at commit ``d563713``, started at 11:34 UTC with the own
-scan shift simulation beside it. The checks reported by 12:50 UTC, when
-this section was written:
+(signoff 1.6d) at commit ``d563713``, 11:34 to 13:01 UTC (5,256 s), with
+the own scan shift simulation and the clean-clone CI run beside it. It
+ends::
+
+    figures: ... synth_cells=26197 die_area_um2=2.2117e+05 ... cell_area_um2=5854.3 wire_length_um=1.1335e+06 power_mw=283.24 period_ns=1 setup_slack_ns=0.023457 hold_slack_ns=0.009982 ...
+    SIGNOFF FAIL tile (not signed off): 23 passed; failed: routing, lvs, parasitics; open: ir, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -116,26 +119,30 @@ this section was written:
      - verdict
      - what it read
    * - lock, size, structure, equiv, design, bench, rtl, coverage,
-       gatesim, mutants, crossings, placement, power, corners, grid,
-       macros
+       gatesim, mutants, crossings, placement, power (283.24 mW), corners,
+       grid, macros, exceptions, constrained, sdc, levels, goals
      - PASS
      -
    * - slack
      - PASS, 36 of 36
-     - every setup, hold and gating check in both modes at every corner
+     - every setup, hold and gating check in both modes at every corner:
+       setup +23.5 ps at SS (func), hold +10.0 ps at FF
    * - drc
      - PASS, 3 of 3
      - the deck on 448 of the die's 2,236 windows; 151,640 markers in 19
        rules that stock blocks break too, not judged
-   * - lvs
-     - FAIL, 7 of 8
-     - the one failing item is ``pending/*``: "nothing fails under the
-       pending row tile:lvs: remove the row". The four open nets of the
-       previous sign-off are gone; the row is removed.
-   * - parasitics
-     - FAIL, 3 of 4
-     - likewise "nothing fails under the pending row tile:parasitics:
-       remove the row"; removed
+   * - routing, lvs, parasitics
+     - FAIL, 6 of 7, 7 of 8, 3 of 4
+     - in each the one failing item is ``pending/*``: "nothing fails under
+       the pending row ...: remove the row". The four open nets of the
+       previous sign-off are gone. The rows tile:routing, tile:lvs and
+       tile:parasitics are removed.
+   * - clocks
+     - OPEN, 14 of 16
+     - port skew passes now (66.0 ps against 50 ps before); clock slew at
+       TT fails in both modes: 69.0 ps against 60 ps at
+       ``u_req_in/entry[625]/CLK``, 11 of 8,308 clock pins over (it passed
+       on the previous tree). Its cause has not been traced.
    * - electrical
      - OPEN, 11 of 13
      - slew at SS in each mode: 1 pin over, ``u_column0/_1472_/Y`` 321.6 ps
@@ -160,10 +167,8 @@ worst setup slack is +23.5 ps in the func mode at SS (+192.5 at TT,
 8,211 ``clk`` registers from 670.6 to 808.5 ps, mean 730.5 ps (the
 command's reference register reads 730.471 ps); the 301 request registers
 behind the request gate 695.1 to 725.6 ps (mean 711.6 ps, at most 35.4 ps
-from the mean, against 661.5 to 692.1 ps and 66.0 ps in the previous
-sign-off), and the 298 return registers 686.2 to 724.1 ps (at most 44.3 ps
-from the mean). The clocks check (port skew against 50 ps), the routing
-check and the SDC checks had not reported when this record was written.
+from the mean, against 661.5 to 692.1 ps in the previous sign-off), and the
+298 return registers 686.2 to 724.1 ps (at most 44.3 ps from the mean).
 
 Own checks on the same database:
 
@@ -179,3 +184,14 @@ Own checks on the same database:
 The final tile (``tile_route_a_final.png``, from ``6_final.odb`` of this
 run): the eight banks in two rows, the band and the west arm filled with
 cells, the pins on the notch's edges, and the M8 and M9 mesh.
+
+What is open
+------------
+
+- Clock slew at TT on 11 clock pins (69.0 ps against 60 ps): not yet
+  traced; the tree stage's centring buffers ahead of the request gate are
+  the change from the previous tree, whose clock slew passed.
+- The slew ECO's database has not been through fill, views and sign-off.
+- ``make targets``, ``make tile-ir``, ``make flat-timing`` and
+  ``make gate-tests`` have not run on this database.
+- Revision B has not been routed with these stages.

@@ -33,15 +33,16 @@ rounds of post-route repair and routing in the same session by the repair
 stage of `efc5cef` (guides by hand for the eight nets left with neither wire
 nor guide, all routed); fill, GDS and views by the flow of `3439799`; and one
 full `signoff run signoff/tile.toml -j 14 --record` on it at commit
-`d563713` (the run record "Tile: revision A routed and repaired with the bank channels closed and the request registers centred"). By the time this README was written that run had reported
-every check but routing, clocks and the SDC checks: 16 checks pass, slack
-(every setup, hold and gating check in both modes at every corner) and DRC
-among them; LVS and parasitics now find nothing wrong and fail only on
-their pending rows, which are removed; slew exceeds 320 ps on one pin by
-1.6 ps (12 pins before), which the new slew ECO stage (`d563713`) removes in
-its own report but which has not been signed off; and IR drop stays open on
-the command's one node a bank. The repair stage's own report on the
-database reads setup +28.3 ps at SS and hold +10.0 ps at FF. The scan shift
+`d563713` (the run record "Tile: revision A routed and repaired with the
+bank channels closed and the request registers centred"), 5,256 s. It ends
+SIGNOFF FAIL: 23 checks pass, slack (setup +23.5 ps at SS, hold +10.0 ps at
+FF, every check in both modes at every corner), DRC and port skew among
+them; routing, LVS and parasitics find nothing wrong and fail only on their
+pending rows, which are removed; slew exceeds 320 ps on one pin by 1.6 ps
+(12 pins before), which the new slew ECO stage (`d563713`) removes in its
+own report but which has not been signed off; clock slew at TT exceeds
+60 ps on 11 clock pins (69.0 ps); and IR drop stays open on the command's
+one node a bank. The scan shift
 simulation passes on its netlist; `make targets`, `make tile-ir`, flat
 timing and the gate-level sequences have not run on it (their last results,
 below, are of the previous signed-off tile, the run record "Tile: revision A
@@ -54,7 +55,7 @@ abstracts. Revision B is built through global route only.
 | target | requirement | measured | where |
 |---|---|---|---|
 | core clock, bank | 1.0 GHz, SS | setup +2.5 ps, hold +5.3 ps (FF), extracted | the run record "Bank, placement to GDS" |
-| core clock, tile | 1.0 GHz, SS | sign-off's slack check passes, every setup, hold and gating check in both modes at every corner (36 of 36); the repair stage's own report on the same database: setup +28.3 ps at SS, hold +10.0 ps at FF | the run record "Tile: revision A routed and repaired with the bank channels closed and the request registers centred" |
+| core clock, tile | 1.0 GHz, SS | setup +23.5 ps at SS, hold +10.0 ps at FF, every setup, hold and gating check passing in both modes at every corner (sign-off at `d563713`) | the run record "Tile: revision A routed and repaired with the bank channels closed and the request registers centred" |
 | fabric clock | 500 MHz | met at placement, crossings over 600 ps inside their 1 ns bound | the run record "Tile placement, revision A" |
 | flat timing across both levels | setup and hold met | not run on the newest signed-off tile; on the previous one (`e85e643`) `make flat-timing` stopped in both modes at both corners on six loaded drivers without parasitics, that tile's four open nets; on the routed tile of `d4adea4` it failed only on that tile's own two sign-off misses (func setup -1.4 ps at SS, hold -23.8 ps at FF), with setup +167.8 ps and hold +1.9 ps across the bank boundary | the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean", the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds" |
 | ten-pass March C- | at most 2,700 cycles | 2,567 | bench `+test=march` |
@@ -69,9 +70,9 @@ abstracts. Revision B is built through global route only.
 | routing layers | bank M1 to M6, top M1 to M7, power M8 and M9 | bank M2 to M6 signal, M6 supply pins; top M2 to M7 signal, M8 and M9 grid | the run record "Bank, placement to GDS", the run record "Tile to detailed route and sign-off" |
 | SLVT share | at most 25% | bank 8.8% routed, tile 9.4% routed and repaired | `make targets` on the sign-off run of the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean" |
 | clock skew and insertion, bank | none stated | skew 57.6 ps, mean insertion 263 ps at SS | the run record "Bank, placement to GDS" |
-| clock skew and insertion, tile | none stated | skew 146.4 ps, insertion 727.5 ps at SS, from sign-off's report; port skew 66.0 ps against sign-off's 50 ps | `make targets`, the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean" |
+| clock skew and insertion, tile | none stated | registers 670.6 to 808.5 ps at SS (func), mean 730.5 ps, own reading of sign-off's timing tables at `d563713`; port skew passes there; clock slew at TT 69.0 ps against 60 ps on 11 pins. Previous tile (`e85e643`, `make targets`): skew 146.4 ps, insertion 727.5 ps | the run record "Tile: revision A routed and repaired with the bank channels closed and the request registers centred", the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean" |
 | static IR drop | at most 3% per rail, bank and top together | bank 0.37% and 0.37% (of its 0.75% share); top, sign-off's figure VDD 4.13% and VSS 4.18%, each at one node at a bank's centre (sums 4.50% and 4.56%, `make targets` fails), with every other node under 1.07% in the same run (signoff 1.6d); the own check `make tile-ir`, each bank's current at the vias on its M6 pins: VDD 0.915%, VSS 1.600% (sums 1.283% and 1.974%), PASS, on the newest signed-off tile as on the earlier one | the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds" |
-| DRC, LVS | no class of error beyond a stock block's | bank clean; tile DRC clean on the 448 windows that sign-off checks, LVS finds no open or short (the four open nets of the previous sign-off are gone); sign-off's routing check had not reported when this README was written | the run record "Tile: revision A routed and repaired with the bank channels closed and the request registers centred" |
+| DRC, LVS | no class of error beyond a stock block's | bank clean; tile DRC clean on the 448 windows that sign-off checks, routing and LVS find no open or short (the four open nets of the previous sign-off are gone) | the run record "Tile: revision A routed and repaired with the bank channels closed and the request registers centred" |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (tile); 27 of 30, 95% in control (bank) | tile: the sign-off run at `e85e643` of the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean"; bank: the run record "Bank, placement to GDS" |
 | coverage | 90% lines and branches | 99.2% lines (736 of 742), 98.8% branches (340 of 344) | the sign-off run at `e85e643` of the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean" |
 
@@ -98,7 +99,7 @@ Closed:
   passes slack (every check, both modes, every corner), DRC, bench,
   coverage, mutants, gate simulation, size, design, structure, crossings,
   equivalence, placement, macros, grid, power and corners, and LVS and
-  parasitics find nothing wrong (the run record "Tile: revision A routed and repaired with the bank channels closed and the request registers centred").
+  parasitics find nothing wrong, and port skew passes (the run record "Tile: revision A routed and repaired with the bank channels closed and the request registers centred").
   On the previous signed-off tile (commit `e85e643`) the own check
   `make tile-ir` passed (VDD 0.915%, VSS 1.600%).
 - The Murphi models of the credit link and the bank pipeline pass
@@ -143,12 +144,10 @@ Open (each sign-off miss stands in `signoff/pending` with its figure and cause):
   with no wire changed: 0 pins over in its own report, setup and hold
   unchanged. The database after the ECO has not been through fill, views
   and sign-off.
-- Port skew: 66.0 ps against 50 ps at SS on the previous signed-off tile.
-  With the request registers centred, the new sign-off's timing tables
-  put the request registers at 695.1 to 725.6 ps and the return registers
-  at 686.2 to 724.1 ps against the mean 730.5 ps (at most 44.3 ps off, own
-  reading); the clocks check itself had not reported when this README was
-  written, so the row stays open (the run record "Tile: revision A routed and repaired with the bank channels closed and the request registers centred").
+- Clock slew at TT: 69.0 ps against 60 ps on 11 of 8,308 clock pins (worst
+  `u_req_in/entry[625]/CLK`), on the tree with the request registers
+  centred; its cause has not been traced. Port skew passes on that tree
+  (66.0 ps against 50 ps on the previous one, whose clock slew passed).
 - IR drop. Sign-off's command hangs each bank's power on one node at the
   bank's centre (item marked `tool:`): VDD 4.13% and VSS 4.18% there, while
   every one of its 1,993,142 standard-cell nodes stays under 1.07%.
