@@ -175,15 +175,17 @@ Own checks on the same database:
 - ``make scan-sim`` on this database's netlist and chain report: PASS,
   16 of 16 tile chains and 4 of 4 bank chains, 1,681 s beside the sign-off
   run.
-- ``make targets``, ``make tile-ir``, ``make flat-timing`` and
-  ``make gate-tests`` read the finished sign-off report or need most of the
-  machine, and have not run on this database.
-
-.. image:: tile_route_a_final.png
-
-The final tile (``tile_route_a_final.png``, from ``6_final.odb`` of this
-run): the eight banks in two rows, the band and the west arm filled with
-cells, the pins on the notch's edges, and the M8 and M9 mesh.
+- ``make targets`` (44 s): 13 of 14 lines pass or report; the IR sum fails
+  on sign-off's figure (VDD 4.499%, VSS 4.559%); tile SLVT 9.4% (3,576 of
+  38,173), clock skew 138.0 ps and insertion 730.5 ps at SS (reported).
+- ``make tile-ir`` (730 s): PASS, VDD 0.915% and VSS 1.600% (sums 1.283%
+  and 1.974%).
+- ``make flat-timing`` (753 s): PASS, func setup +14.1 ps at SS and hold
+  +2.1 ps at FF, shift setup +398.1 ps, on 210,829 cells; port budgets from
+  the same registers as sign-off. The pending row flat-timing is removed.
+- ``make gate-tests`` has not run on this database.
+- The clean-clone CI run (``.ci/run``) passed 8 of 8 at ``ae888bc`` and
+  ``a1f9d4a``.
 
 What is open
 ------------
@@ -192,6 +194,5 @@ What is open
   traced; the tree stage's centring buffers ahead of the request gate are
   the change from the previous tree, whose clock slew passed.
 - The slew ECO's database has not been through fill, views and sign-off.
-- ``make targets``, ``make tile-ir``, ``make flat-timing`` and
-  ``make gate-tests`` have not run on this database.
+- ``make gate-tests`` has not run on this database.
 - Revision B has not been routed with these stages.

@@ -43,9 +43,11 @@ pending rows, which are removed; slew exceeds 320 ps on one pin by 1.6 ps
 own report but which has not been signed off; clock slew at TT exceeds
 60 ps on 11 clock pins (69.0 ps); and IR drop stays open on the command's
 one node a bank. The scan shift
-simulation passes on its netlist; `make targets`, `make tile-ir`, flat
-timing and the gate-level sequences have not run on it (their last results,
-below, are of the previous signed-off tile, the run record "Tile: revision A
+simulation, `make tile-ir` (VDD 0.915%, VSS 1.600%) and flat timing
+(setup +14.1 ps, hold +2.1 ps) pass on it, and `make targets` fails only
+on the IR sum taken from the command's node a bank; the gate-level
+sequences have not run on it (their last results are of the previous
+signed-off tile, the run record "Tile: revision A
 signed off on the tree stage of a14c346, nets left without wires, the bank
 channels closed to the lower layers, and the request registers centred on
 the mean", commit `e85e643`). The hand-off views are of the signed-off
@@ -57,7 +59,7 @@ abstracts. Revision B is built through global route only.
 | core clock, bank | 1.0 GHz, SS | setup +2.5 ps, hold +5.3 ps (FF), extracted | the run record "Bank, placement to GDS" |
 | core clock, tile | 1.0 GHz, SS | setup +23.5 ps at SS, hold +10.0 ps at FF, every setup, hold and gating check passing in both modes at every corner (sign-off at `d563713`) | the run record "Tile: revision A routed and repaired with the bank channels closed and the request registers centred" |
 | fabric clock | 500 MHz | met at placement, crossings over 600 ps inside their 1 ns bound | the run record "Tile placement, revision A" |
-| flat timing across both levels | setup and hold met | not run on the newest signed-off tile; on the previous one (`e85e643`) `make flat-timing` stopped in both modes at both corners on six loaded drivers without parasitics, that tile's four open nets; on the routed tile of `d4adea4` it failed only on that tile's own two sign-off misses (func setup -1.4 ps at SS, hold -23.8 ps at FF), with setup +167.8 ps and hold +1.9 ps across the bank boundary | the run record "Tile: revision A signed off on the tree stage of a14c346, nets left without wires, the bank channels closed to the lower layers, and the request registers centred on the mean", the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds" |
+| flat timing across both levels | setup and hold met | PASS on the tile signed off at `d563713` (210,829 cells): func setup +14.1 ps at SS, hold +2.1 ps at FF, shift +398.1 ps and +2.1 ps, port budgets from the same registers as sign-off | the run record "Tile: revision A routed and repaired with the bank channels closed and the request registers centred" |
 | ten-pass March C- | at most 2,700 cycles | 2,567 | bench `+test=march` |
 | link throughput | at least 995 accesses per 1,000 cycles | 1,000 | bench `+test=stream` |
 | read latency | at most 9 cycles | 8, checked on every read | bench, all runs; `make targets` |
@@ -209,7 +211,8 @@ Open (each sign-off miss stands in `signoff/pending` with its figure and cause):
   global route, repeating their figures. The gate-level sequences, the scan
   shift simulation and `make tile-ir` have run again on the previous
   signed-off tile (`e85e643`) and pass; the scan shift simulation passes on
-  the newest; flat timing, `make targets`, `make tile-ir` and the gate-level
+  the newest; `make tile-ir` (VDD 0.915%, VSS 1.600%) and flat timing pass on
+  the newest and `make targets` fails only on the IR sum; the gate-level
   sequences have not run on the newest, and the tile's hand-off has not run
   again since the first loss (the bank's hand-off views were rebuilt).
 - The design is not signed off.
