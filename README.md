@@ -151,18 +151,20 @@ Open (each sign-off miss stands in `signoff/pending` with its figure and cause):
   centred; its cause has not been traced. Port skew passes on that tree
   (66.0 ps against 50 ps on the previous one, whose clock slew passed).
 - IR drop. Sign-off's command hangs each bank's power on one node at the
-  bank's centre (item marked `tool:`): VDD 4.13% and VSS 4.18% there, while
-  every one of its 1,993,142 standard-cell nodes stays under 1.07%.
-  `make targets` sums that figure and fails. The own check `make tile-ir`
-  stands in, with each bank's current drawn at the vias on its M6 supply
-  pins, and passes on the routed tile: VDD 0.915% and VSS 1.600% (sums with
-  the bank 1.283% and 1.974%), the worst at via landings of `u_bank3` and
-  `u_bank0`.
-- The tile's clock tree: insertion 693.3 ps and skew 178.5 ps at SS
-  (`make targets`), over the specification's insertion target of about
-  500 ps: the tree builder balances the clock gates' subtrees with chains of
-  delay buffers. Hold repair adds 4,828 buffers on A with the tree stage of
-  `900a8e3`, 3,915 with that of `f980242`, and 3,854 on B.
+  bank's centre (item marked `tool:`): VDD 4.13% and VSS 4.18% there in the
+  sign-off at `d563713`, while every other one of its 1,989,220 nodes a rail
+  stays at or under 0.871% (VDD) and 1.071% (VSS). `make targets` sums that
+  figure and fails. The own check `make tile-ir` stands in, with each bank's
+  current drawn at the vias on its M6 supply pins, and passes on the same
+  database: VDD 0.915% and VSS 1.600% (sums with the bank 1.283% and
+  1.974%) (the run record "Tile: revision A routed and repaired with the bank channels closed and the request registers centred").
+- The tile's clock tree: insertion 730.5 ps and skew 138.0 ps at SS
+  (`make targets` on the sign-off at `d563713`), over the specification's
+  insertion target of about 500 ps: the tree builder balances the top's
+  registers against the banks' internal clock latency and the clock gates'
+  subtrees with chains of delay buffers. Hold repair in the tree stage
+  adds 4,348 and 406 buffers on A with the tree stage of `b94edac`, and
+  5,370, 151 and 12 on B at global route.
 - Revision B is built through global route only. Its setup miss at global
   route (-27.4 ps with the tree stage of `a14c346`, on
   `u_req_in/queue_empty` into the entry gates' enables) came from two hold
@@ -172,8 +174,8 @@ Open (each sign-off miss stands in `signoff/pending` with its figure and cause):
   10 ps: at global route B has setup +4.9 ps, hold +11.0 ps, overflow
   130, and A setup +3.6 ps, hold +8.9 ps, overflow 195 (the run
   record "Tile: revision A routed with BUFx12f leaves, and hold buffers
-  taken off the entry gates' enables"). Neither revision is routed with
-  this change. The pin comparison has not run on final views; on
+  taken off the entry gates' enables"). Revision A is now routed and
+  signed off with this change (the run record "Tile: revision A routed and repaired with the bank channels closed and the request registers centred"); B is not routed. The pin comparison has not run on final views; on
   grid-stage abstracts of the flow of `c0f7e35` it passed for every pin.
 - A weakness of that step: on B, loads of the request inputs' hold buffers
   read -1,377 to -1,661 ps of setup slack in the func mode through
