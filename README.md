@@ -174,8 +174,8 @@ Open (each sign-off miss stands in `signoff/pending` with its figure and cause):
   10 ps: at global route B has setup +4.9 ps, hold +11.0 ps, overflow
   130, and A setup +3.6 ps, hold +8.9 ps, overflow 195 (the run
   record "Tile: revision A routed with BUFx12f leaves, and hold buffers
-  taken off the entry gates' enables"). Revision A is now routed and
-  signed off with this change (the run record "Tile: revision A routed and repaired with the bank channels closed and the request registers centred"); B is not routed. The pin comparison has not run on final views; on
+  taken off the entry gates' enables"). Revision A is now routed and run
+  through sign-off with this change (the run record "Tile: revision A routed and repaired with the bank channels closed and the request registers centred"); B is not routed. The pin comparison has not run on final views; on
   grid-stage abstracts of the flow of `c0f7e35` it passed for every pin.
 - A weakness of that step: on B, loads of the request inputs' hold buffers
   read -1,377 to -1,661 ps of setup slack in the func mode through
