@@ -151,16 +151,17 @@ define handoff_views
 	done
 endef
 
-# handoff_files: database, views, cell, constraints folder, hand-off folder
+# handoff_files: database, views, cell, constraints folder, hand-off folder, macro views (% for the corner)
 # The kit has one set of extraction rules, which sign-off reads at SS, TT and FF alike, so the
 # final stage's one SPEF serves every corner.
+# The SDC of each mode is written once per corner, with the reference registers that at_mean_arrival
+# picks in the final database at that corner, and is then read back in plain sta.
 define handoff_files
 	rm -rf $(5) && mkdir -p $(5) $(HANDOFF)/logs
 	cp $(2) $(5)/
 	cp $(basename $(1)).spef $(5)/$(3).spef
-	for mode in func shift; do \
-		$(PYTHON_EXE) $(PROJECT_ROOT)/flow/handoff/sdc.py $(4)/$$mode.sdc $(5)/$(3)_$$mode.sdc || exit 1; \
-	done
+	PYTHON_EXE=$(PYTHON_EXE) NUM_CORES=$(NUM_CORES) $(PROJECT_ROOT)/flow/handoff/write_sdc.sh $(3) $(1) \
+		$(5)/$(3).spef $(5)/$(3).v $(4) $(5) $(HANDOFF)/logs/$(notdir $(5)) '$(6)'
 	PIN_DB=$(1) PIN_FILE=$(5)/$(3)_pins.tsv \
 		$(OPENROAD) -log $(HANDOFF)/logs/$(notdir $(5))_pins.log $(PROJECT_ROOT)/flow/handoff/pin_file.tcl
 	ls -l $(5)

@@ -215,7 +215,7 @@ TILE_HANDOFF_VIEWS := $(addprefix $(TILE_BUILD)/views/sb_tile,.gds .lef _slow.li
 
 tile-handoff:
 	$(call handoff_views,$(TILE_BUILD)/6_final.odb,$(BANK_BUILD)/6_final.odb,$(TILE_HANDOFF_VIEWS))
-	$(call handoff_files,$(TILE_BUILD)/6_final.odb,$(TILE_HANDOFF_VIEWS),sb_tile,$(PROJECT_ROOT)/flow/constraints/tile,$(TILE_HANDOFF))
+	$(call handoff_files,$(TILE_BUILD)/6_final.odb,$(TILE_HANDOFF_VIEWS),sb_tile,$(PROJECT_ROOT)/flow/constraints/tile,$(TILE_HANDOFF),$(TILE_BANK_VIEWS)/sb_bank_%.lib)
 
 # PICTURES
 # The congestion map is drawn from the global route's guides, each layer against its own tracks.
