@@ -74,7 +74,8 @@
       "+test=reset_ahb",
       "+test=ahb",
       "+test=random",
-      "+test=sequencer"
+      "+test=sequencer",
+      "+test=powerup"
     ]
   },
   "spec": "doc/spec.rst",

@@ -23,7 +23,9 @@ module sb_ahb_slave (
   input  logic        x_ack,          // clk domain
   input  logic [31:0] x_rdata,        // stable while x_ack is high
   input  logic        x_err,          // stable while x_ack is high
-  input  logic        core_ready      // clk domain
+  input  logic        core_ready,     // clk domain
+  output logic        x_flush,
+  input  logic        x_flushed       // clk domain
 );
 
   import sb_pkg::*;
@@ -39,7 +41,7 @@ module sb_ahb_slave (
   state_t      state;
   logic        ack_sync;
   logic        ready_sync;
-  logic [2:0]  guard;
+  logic        flushed_sync;
   logic [7:0]  address_held;   // address phase, until the launch
   logic        write_held;
 
@@ -54,6 +56,12 @@ module sb_ahb_slave (
     .clk (hclk),
     .d   (core_ready),
     .q   (ready_sync)
+  );
+
+  sb_sync u_flushed_sync (
+    .clk (hclk),
+    .d   (x_flushed),
+    .q   (flushed_sync)
   );
 
   // ADDRESS PHASE DECODE
@@ -71,22 +79,24 @@ module sb_ahb_slave (
                    || (word_index[9:5] == 5'(ADDR_MICROCODE >> 7))
                    || (word_index[9:4] == 6'(ADDR_NANOCODE >> 6));
 
-  // HANDSHAKE GUARD
-  // After an hresetn alone the clk side may still capture and acknowledge the
-  // request that the reset dropped. Its acknowledge can reach ack_sync as late
-  // as the fourth hclk edge after the request fell, so a new request waits for
-  // the guard and for a low acknowledge, and nothing else moves the payload.
+  // FLUSH AFTER A FABRIC RESET
+  // hresetn drops x_req, but the clk side can still hold the dropped request in
+  // its synchroniser or pipeline for as many hclk cycles as clk is slow or
+  // stopped. No request is launched until the clk side has answered a flush
+  // with x_flushed, which it raises only once it has seen x_req low and is idle,
+  // and has dropped the answer again, so that the next reset cannot take a
+  // stale one. The answer cannot rise again while x_flush is low.
   logic launch;
 
   always_ff @(posedge hclk) begin
     if (!ahb_hresetn) begin
-      guard <= 3'd4;
-    end else if (guard != 3'd0) begin
-      guard <= guard - 3'd1;
+      x_flush <= 1'b1;
+    end else if (flushed_sync) begin
+      x_flush <= 1'b0;
     end
   end
 
-  assign launch = (state == ISSUE) && ready_sync && (guard == 3'd0) && !ack_sync;
+  assign launch = (state == ISSUE) && ready_sync && !x_flush && !flushed_sync && !ack_sync;
 
   // TRANSFER STATE
   always_ff @(posedge hclk) begin

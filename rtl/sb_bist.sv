@@ -76,6 +76,8 @@ module sb_bist (
   logic [31:0] x_rdata;
   logic        x_err;
   logic        core_ready;
+  logic        x_flush;
+  logic        x_flushed;
 
   // REGISTER FILE
   logic        start;
@@ -130,7 +132,9 @@ module sb_bist (
     .x_ack         (x_ack),
     .x_rdata       (x_rdata),
     .x_err         (x_err),
-    .core_ready    (core_ready)
+    .core_ready    (core_ready),
+    .x_flush       (x_flush),
+    .x_flushed     (x_flushed)
   );
 
   sb_regs u_regs (
@@ -145,6 +149,8 @@ module sb_bist (
     .x_rdata            (x_rdata),
     .x_err              (x_err),
     .core_ready         (core_ready),
+    .x_flush            (x_flush),
+    .x_flushed          (x_flushed),
     .busy               (sequencer_active),
     .link_idle          (link_idle),
     .req_valid_pin      (req_valid_pin),

@@ -45,10 +45,11 @@ module sb_collector (
 
   localparam int LATENCY = LOG_RD_LATENCY;
 
-  // Bank flags are ignored for six cycles after a clear or a reset. A
-  // log_clear registered at edge t clears the flags seen here by edge t+4, so
-  // three cycles are spare.
-  localparam logic [2:0] FLAG_SETTLE = 3'd6;
+  // Bank flags are ignored until a clear has reached them, and no longer. A
+  // log_clear registered at edge t clears the column's copy of the flags at
+  // t+4, so the summary takes them again from t+5. A longer window would let
+  // flags set after the clear appear together and lose their order.
+  localparam logic [2:0] FLAG_SETTLE = 3'd3;
 
   localparam logic [3:0] STATUS_WORD = 4'd15;
 

@@ -13,6 +13,8 @@ module sb_regs (
   output logic [31:0] x_rdata,
   output logic        x_err,
   output logic        core_ready,
+  input  logic        x_flush,        // hclk domain
+  output logic        x_flushed,
 
   // STATUS
   input  logic        busy,
@@ -50,10 +52,12 @@ module sb_regs (
   import sb_pkg::*;
 
   logic        req_sync;
+  logic        flush_sync;
   logic [11:0] quiet;          // request low in each of the last twelve cycles
   logic        capture;
   logic        decoding;
   logic        captured;
+  logic        executing;
   logic [31:0] read_data_held;
   logic [7:0]  cap_addr;
   logic        cap_write;
@@ -69,19 +73,33 @@ module sb_regs (
     .q   (req_sync)
   );
 
+  sb_sync u_flush_sync (
+    .clk (clk),
+    .d   (x_flush),
+    .q   (flush_sync)
+  );
+
+  // FLUSH ANSWER
+  // Raised only after flush_sync was taken with x_req already low, so with
+  // nothing in the request synchroniser, the pipeline or the acknowledge.
+  always_ff @(posedge clk) begin
+    x_flushed <= flush_sync && !req_sync && !decoding && !captured && !x_ack;
+  end
+
   // READY AFTER RESET
   // core_ready rises again only after twelve cycles in a row, counted from
   // its fall, with req_sync low. A request launched on a stale core_ready
   // shows in req_sync within ten cycles of the fall, so it is answered ERROR
   // and never served. While an acknowledge is up the flag stays high and that
-  // answer completes OKAY.
+  // answer completes OKAY. An access captured but not yet executed when reset
+  // comes is dropped, so the flag falls with it.
   always_ff @(posedge clk) begin
     quiet <= {quiet[10:0], !req_sync && !core_ready};
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      if (!x_ack && !captured) begin
+      if (!x_ack) begin
         core_ready <= 1'b0;
       end
     end else if (quiet == 12'hFFF) begin
@@ -104,11 +122,14 @@ module sb_regs (
     end
   end
 
-  // x_ack has no reset, so an access executed at the edge that enters reset
-  // is still acknowledged and OKAY always means that it took effect. The flop
+  // An access executes only out of reset, and is acknowledged exactly when it
+  // executes, because the code stores and SIG_EXP have no reset. x_ack has no
+  // reset either, so an answer given before reset still completes, and the flop
   // clears itself once the request is low.
+  assign executing = captured && rst_n;
+
   always_ff @(posedge clk) begin
-    if (captured) begin
+    if (executing) begin
       x_ack <= 1'b1;
     end else if (!req_sync) begin
       x_ack <= 1'b0;
@@ -157,7 +178,7 @@ module sb_regs (
   end
 
   assign start_refused = is_ctrl && cap_wdata[0] && (!link_idle || req_valid_pin);
-  assign store_writing = captured && cap_write && !refused;
+  assign store_writing = executing && cap_write && !refused;
   assign writing       = store_writing && !start_refused;
 
   // READ DATA
@@ -195,7 +216,7 @@ module sb_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (captured) begin
+    if (executing) begin
       x_rdata <= read_data_held;
       x_err   <= cap_write && (refused || start_refused);
     end

@@ -15,8 +15,8 @@ reason = "in test mode the tester drives the core reset past the synchroniser"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist.u_ahb.x_req", "u_bist.u_regs.x_ack", "u_bist.u_regs.core_ready"]
-reason = "AHB handshake: request into the clk domain, acknowledge and ready level back into hclk"
+from = ["u_bist.u_ahb.x_req", "u_bist.u_regs.x_ack", "u_bist.u_regs.core_ready", "u_bist.u_ahb.x_flush", "u_bist.u_regs.x_flushed"]
+reason = "AHB handshake: request and flush into the clk domain, acknowledge, ready level and flush answer back into hclk"
 
 [[crossing]]
 scheme = "qualified"

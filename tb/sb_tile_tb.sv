@@ -45,6 +45,7 @@ module sb_tile_tb;
   localparam real         HCLK_HALF_NS = 1.003;
   localparam real         HCLK_OFFSET_NS = 0.37;
   localparam int          TAG_COUNT_EDGE = 6;   // first edge after R at which the tag pipeline counts credits
+  localparam int          FLUSH_EXTRA_WAITS = 6; // more than usual for an access at the release of ahb_hresetn
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -90,10 +91,16 @@ module sb_tile_tb;
   bit          power_on = 1'b1;
 
   // CLOCKS
+  bit clk_held = 1'b0;            // clk stops low while set
+
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period_ns))
       clk_period_ns = 1.0;
-    forever #(clk_period_ns / 2.0) clk = !clk;
+    forever begin
+      #(clk_period_ns / 2.0);
+      if (clk || !clk_held)
+        clk = !clk;
+    end
   end
 
   // A stretch set while hclk is high lengthens the next low phase once, to move hclk against clk.
@@ -433,6 +440,8 @@ module sb_tile_tb;
   bit link_hold = 1'b0;             // tag pipeline stopped for a test
   link_item_t timed_item;           // sent without a credit at a set edge after a reset
   int timed_after_release = -1;
+  link_item_t scheduled_items [$];  // each captured at the edge in scheduled_edges
+  int scheduled_edges [$];
   bit eager_credits = 1'b0;         // spend a credit in the cycle it arrives
   bit pins_watched = 1'b0;          // a START write is under way
   int pins_watched_edges = 0;
@@ -705,6 +714,13 @@ module sb_tile_tb;
       link_queue.push_front(timed_item);
       timed_after_release = -1;
     end
+    if (scheduled_edges.size() > 0 && now + 1 >= scheduled_edges[0]) begin
+      if (now + 1 > scheduled_edges[0] || link_queue.size() > 0 || tag_credits == 0)
+        fail("Tests", $sformatf("request scheduled for edge %0d cannot be sent then (%0d queued, %0d credits)",
+             scheduled_edges[0], link_queue.size(), tag_credits));
+      link_queue.push_front(scheduled_items.pop_front());
+      void'(scheduled_edges.pop_front());
+    end
     if (link_queue.size() > 0) begin
       item = link_queue[0];
       // A no-operation request is steered off a blocked bank, since whether it waits there is not specified.
@@ -851,6 +867,8 @@ module sb_tile_tb;
   bit          ahb_cycle_data = 1'b0;     // the current hclk cycle is a data phase
   bit          ahb_release_first = 1'b0;  // release ahb_hresetn with the first address phase
   real         ahb_last_exit = -1.0;
+  bit          ahb_abandon_at_once = 1'b0; // return in the cycle that sees the fabric reset
+  int          ahb_wait_limit = 200;
   int          ahb_core_waits_min = 1000;
   int          ahb_core_waits_max = 0;
 
@@ -959,7 +977,8 @@ module sb_tile_tb;
         ahb_htrans = 2'd0;
         if (data_slot >= 0 && touches_diag(data_slot))
           diag_hold--;
-        @(negedge hclk);
+        if (!ahb_abandon_at_once)
+          @(negedge hclk);
         ahb_cycle_data = 1'b0;
         ahb_last_exit = $realtime;
         return;
@@ -1002,7 +1021,7 @@ module sb_tile_tb;
           fail("AHB-Lite slave", "ahb_hreadyout low with no transfer in its data phase");
         end else begin
           ahb_list_waits[data_slot]++;
-          if (ahb_list_waits[data_slot] > 200) begin
+          if (ahb_list_waits[data_slot] > ahb_wait_limit) begin
             fail("AHB-Lite slave", $sformatf("transfer to %03h never completes", ahb_list_address[data_slot]));
             ahb_hsel = 1'b0;
             ahb_htrans = 2'd0;
@@ -1018,13 +1037,15 @@ module sb_tile_tb;
 
   // Protocol of the slave outputs, judged at each hclk edge for the cycle that ends there.
   bit ahb_error_first = 1'b0;
+  bit ahb_reset_seen = 1'b0;      // the slave's outputs are known from its first reset on
 
   always @(posedge hclk) begin
     if (hreset_low_edges > 0) begin
       if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
         fail("Resets", "ahb_hreadyout not high or ahb_hresp not OKAY while ahb_hresetn is low");
       ahb_error_first = 1'b0;
-    end else if (!power_on) begin
+      ahb_reset_seen = 1'b1;
+    end else if (ahb_reset_seen) begin
       if (ahb_error_first) begin
         if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1)
           fail("AHB-Lite slave", "ERROR response not completed in its second cycle with hreadyout and hresp high");
@@ -2837,9 +2858,606 @@ module sb_tile_tb;
              cut_count, landed_count);
     $display("note: clk domain accesses from the release edge on took up to %0d wait states, %0d otherwise",
              first_waits_most, usual_waits_most);
-    if (first_waits_most > usual_waits_most + 4)
+    if (first_waits_most > usual_waits_most + FLUSH_EXTRA_WAITS)
       fail("Resets", $sformatf("an access at the release of ahb_hresetn took %0d wait states, %0d usual", first_waits_most,
            usual_waits_most));
+  endtask
+
+  // FABRIC RESET AGAINST A SLOW OR STOPPED CLK
+  int flush_waits_most = 0;
+  int flush_waits_least = 1000;
+  int flush_usual_most = 0;
+
+  // Returns at the hclk edge that takes the address phase the master presents next for address.
+  task automatic wait_address_phase(input logic [11:0] address);
+    wait (ahb_hsel && ahb_htrans[1] && ahb_haddr == address);
+    @(posedge hclk);
+  endtask
+
+  // ahb_hresetn is sampled low at the next hclk edge. The next ahb_run with ahb_release_first
+  // releases it at the edge after, whether a transfer was cut or not.
+  task automatic fabric_reset_low();
+    @(negedge hclk);
+    #(0.1);
+    ahb_hresetn = 1'b0;
+  endtask
+
+  // A MICROCODE write whose request the clk side takes before clk stops, a one-cycle fabric reset,
+  // and a transfer to another word at the release edge, which waits for clk to run again.
+  task automatic flush_stopped_step(input real phase_ns, input int stop_edges, input bit second_write,
+                                    input int first_word, input int second_word);
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+    logic [31:0] data;
+    bit first_answered;
+    string where;
+    string second_kind;
+    second_kind = second_write ? "write" : "read";
+    first_value = 32'(random_next());
+    second_value = 32'(random_next());
+    where = $sformatf("clk stopped %0d edges after the address phase, hclk phase %.2f ns", stop_edges, phase_ns);
+    hclk_align(phase_ns);
+    ahb_set(0, 1'b1, code_address(first_word), first_value);
+    fork
+      ahb_run(1);
+      begin
+        wait_address_phase(code_address(first_word));
+        repeat (stop_edges) @(posedge clk);
+        clk_held = 1'b1;
+        fabric_reset_low();
+      end
+    join
+    first_answered = ahb_list_done[0];
+    if (first_answered && ahb_list_error[0])
+      fail("Resets", $sformatf("write of code word %0d answered ERROR, %s", first_word, where));
+    ahb_set(0, second_write, code_address(second_word), second_value);
+    ahb_release_first = 1'b1;
+    fork
+      ahb_run(1);
+      begin
+        hclk_wait(30);
+        clk_held = 1'b0;
+      end
+    join
+    if (!ahb_list_done[0] || ahb_list_error[0])
+      fail("Resets", $sformatf("%s of code word %0d at the release edge not answered OKAY, %s",
+           second_kind, second_word, where));
+    else if (!second_write && ahb_list_rdata[0] !== code_expected[second_word])
+      fail("Resets", $sformatf("read of code word %0d at the release edge returned %08h, expected %08h, %s",
+           second_word, ahb_list_rdata[0], code_expected[second_word], where));
+    if (second_write)
+      code_expected[second_word] = second_value;
+
+    reg_read(code_address(first_word), data);
+    if (data !== first_value && (first_answered || data !== code_expected[first_word]))
+      fail("Resets", $sformatf("code word %0d reads %08h after its write met a fabric reset, expected %08h%s, %s",
+           first_word, data, first_value, first_answered ? "" : $sformatf(" or %08h", code_expected[first_word]), where));
+    if (data === first_value && !first_answered)
+      landed_count++;
+    if (!first_answered)
+      cut_count++;
+    code_expected[first_word] = data;
+    reg_read(code_address(second_word), data);
+    if (data !== code_expected[second_word])
+      fail("Resets", $sformatf("code word %0d reads %08h after the %s at the release edge, expected %08h, %s", second_word,
+           data, second_kind, code_expected[second_word], where));
+  endtask
+
+  // A GEN_CREDITS read cut by a one-cycle fabric reset with clk slow, and a NANOCODE write at the release edge.
+  task automatic flush_slow_step(input real period_ns, input int reset_edge, input real phase_ns);
+    logic [31:0] data;
+    string where;
+    where = $sformatf("clk %.0f ns, fabric reset sampled %0d hclk edges after the address phase, hclk phase %.2f ns",
+                      period_ns, reset_edge, phase_ns);
+    clk_period_ns = period_ns;
+    clk_wait(2);
+    reg_write(ADDR_NANOCODE + 12'd48, 32'h0000_BDCA);
+    hclk_align(phase_ns);
+    ahb_set(0, 1'b0, ADDR_GEN_CREDITS, '0);
+    fork
+      ahb_run(1);
+      begin
+        wait_address_phase(ADDR_GEN_CREDITS);
+        repeat (reset_edge - 1) @(posedge hclk);
+        fabric_reset_low();
+      end
+    join
+    if (ahb_list_done[0] && (ahb_list_error[0] || ahb_list_rdata[0] !== 32'h3))
+      fail("Resets", $sformatf("GEN_CREDITS read before the fabric reset gave %08h, %s", ahb_list_rdata[0], where));
+    ahb_set(0, 1'b1, ADDR_NANOCODE + 12'd48, 32'h0000_00AF);
+    ahb_release_first = 1'b1;
+    ahb_run(1);
+    if (!ahb_list_done[0] || ahb_list_error[0])
+      fail("Resets", $sformatf("NANOCODE write at the release edge not answered OKAY, %s", where));
+    reg_read(ADDR_NANOCODE + 12'd48, data);
+    if (data !== 32'h0000_00AF)
+      fail("Resets", $sformatf("NANOCODE 12 reads %08h after a write at the release edge answered OKAY, %s", data, where));
+    reg_check(ADDR_GEN_CREDITS, 32'h3, "Resets");
+  endtask
+
+  // A code write at the release edge of one fabric reset is cut by a second, sampled gap edges after the
+  // first release, and a transfer to another word comes at the second release edge.
+  task automatic flush_double_step(input real phase_ns, input int gap, input bit second_write,
+                                   input int first_word, input int second_word);
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+    logic [31:0] data;
+    bit first_answered;
+    string where;
+    string second_kind;
+    second_kind = second_write ? "write" : "read";
+    first_value = 32'(random_next());
+    second_value = 32'(random_next());
+    where = $sformatf("clk %.0f ns, second fabric reset sampled %0d hclk edges after the first release, hclk phase %.2f ns",
+                      clk_period_ns, gap, phase_ns);
+    hclk_align(phase_ns);
+    fabric_reset_low();
+    ahb_set(0, 1'b1, code_address(first_word), first_value);
+    ahb_release_first = 1'b1;
+    fork
+      ahb_run(1);
+      begin
+        wait_address_phase(code_address(first_word));
+        repeat (gap - 1) @(posedge hclk);
+        fabric_reset_low();
+      end
+    join
+    first_answered = ahb_list_done[0];
+    if (first_answered && ahb_list_error[0])
+      fail("Resets", $sformatf("write of code word %0d answered ERROR, %s", first_word, where));
+    ahb_set(0, second_write, code_address(second_word), second_value);
+    ahb_release_first = 1'b1;
+    ahb_run(1);
+    if (!ahb_list_done[0] || ahb_list_error[0])
+      fail("Resets", $sformatf("%s of code word %0d at the second release edge not answered OKAY, %s",
+           second_kind, second_word, where));
+    else if (!second_write && ahb_list_rdata[0] !== code_expected[second_word])
+      fail("Resets", $sformatf("read of code word %0d at the second release edge returned %08h, expected %08h, %s",
+           second_word, ahb_list_rdata[0], code_expected[second_word], where));
+    if (second_write)
+      code_expected[second_word] = second_value;
+    reg_read(code_address(first_word), data);
+    if (data !== first_value && (first_answered || data !== code_expected[first_word]))
+      fail("Resets", $sformatf("code word %0d reads %08h after its write met a fabric reset, expected %08h%s, %s",
+           first_word, data, first_value, first_answered ? "" : $sformatf(" or %08h", code_expected[first_word]), where));
+    code_expected[first_word] = data;
+    reg_read(code_address(second_word), data);
+    if (data !== code_expected[second_word])
+      fail("Resets", $sformatf("code word %0d reads %08h after the %s at the second release edge, expected %08h, %s",
+           second_word, data, second_kind, code_expected[second_word], where));
+  endtask
+
+  // At the rated clocks a fabric reset is sampled for one cycle with the slave idle (cut 0) or cut edges after
+  // the address phase of a STATUS read. At the release edge comes a SIG_EXP_LO read, or an ID read or an
+  // unmapped write ahead of it.
+  task automatic flush_rated_step(input real phase_ns, input int cut, input int first);
+    int last;
+    string where;
+    where = cut == 0 ? $sformatf("hclk phase %.2f ns, slave idle", phase_ns)
+                     : $sformatf("hclk phase %.2f ns, STATUS read cut at edge %0d", phase_ns, cut);
+    hclk_align(phase_ns);
+    if (cut == 0) begin
+      fabric_reset_low();
+    end else begin
+      ahb_set(0, 1'b0, ADDR_STATUS, '0);
+      fork
+        ahb_run(1);
+        begin
+          wait_address_phase(ADDR_STATUS);
+          repeat (cut - 1) @(posedge hclk);
+          fabric_reset_low();
+        end
+      join
+    end
+    last = first == 0 ? 0 : 1;
+    ahb_set(0, 1'b0, ADDR_ID, '0);
+    if (first == 2)
+      ahb_set(0, 1'b1, 12'h034, 32'hFFFF_FFFF);
+    ahb_set(last, 1'b0, ADDR_SIG_EXP_LO, '0);
+    ahb_release_first = 1'b1;
+    ahb_run(last + 1);
+    if (first == 1 && (ahb_list_error[0] || ahb_list_rdata[0] !== TILE_ID || ahb_list_waits[0] != 0))
+      fail("Resets", $sformatf("ID read at the release of ahb_hresetn not answered at once, %s", where));
+    if (first == 2 && (!ahb_list_error[0] || ahb_list_waits[0] != 1))
+      fail("Resets", $sformatf("unmapped write at the release of ahb_hresetn not answered ERROR at once, %s", where));
+    if (!ahb_list_done[last] || ahb_list_error[last] || ahb_list_rdata[last] !== 32'h5EED_0F0F)
+      fail("Resets", $sformatf("SIG_EXP_LO read %0d edges after the release gave %08h, %s", last, ahb_list_rdata[last], where));
+    if (ahb_list_waits[last] > flush_waits_most)
+      flush_waits_most = ahb_list_waits[last];
+    if (ahb_list_waits[last] < flush_waits_least)
+      flush_waits_least = ahb_list_waits[last];
+    ahb_set(0, 1'b0, ADDR_SIG_EXP_LO, '0);
+    ahb_run(1);
+    if (ahb_list_waits[0] > flush_usual_most)
+      flush_usual_most = ahb_list_waits[0];
+  endtask
+
+  task automatic test_reset_flush();
+    logic [31:0] data;
+    int step;
+    reg_write(ADDR_GEN_CREDITS, 32'h3);
+    reg_write(ADDR_SIG_EXP_LO, 32'h5EED_0F0F);
+    for (int word = 0; word < 32; word++)
+      code_expected[word] = 32'(random_next());
+    for (int word = 0; word < 32; word++)
+      ahb_set(word, 1'b1, code_address(word), code_expected[word]);
+    ahb_run(32);
+    cut_count = 0;
+    landed_count = 0;
+    ahb_abandon_at_once = 1'b1;
+
+    // clk stopped just after the clk side took the request, 4 to 7 edges after its address phase
+    step = 0;
+    for (int phase = 0; phase < 3; phase++)
+      for (int stop_edges = 4; stop_edges < 8; stop_edges++)
+        for (int kind = 0; kind < 2; kind++) begin
+          flush_stopped_step(0.15 + 0.3 * real'(phase), stop_edges, kind == 0, step % 16, 16 + (5 * step + 3) % 16);
+          step++;
+        end
+    for (int word = 0; word < 32; word++)
+      ahb_set(word, 1'b0, code_address(word), '0);
+    ahb_run(32);
+    for (int word = 0; word < 32; word++)
+      if (ahb_list_error[word] || ahb_list_rdata[word] !== code_expected[word])
+        fail("Resets", $sformatf("code word %0d reads %08h after the stopped-clk steps, expected %08h", word,
+             ahb_list_rdata[word], code_expected[word]));
+    $display("note: %0d writes met a fabric reset with clk stopped, %0d cut before their answer, %0d of these took effect",
+             step, cut_count, landed_count);
+
+    // clk at 2, 4 and 8 ns, the reset sampled 2 to 12 hclk edges after the address phase
+    for (int period = 0; period < 3; period++)
+      for (int reset_edge = 2; reset_edge < 13; reset_edge++)
+        for (int phase = 0; phase < 4; phase++)
+          flush_slow_step(2.0 * real'(1 << period), reset_edge, (0.1 + 0.25 * real'(phase)) * 2.0 * real'(1 << period));
+    clk_period_ns = 1.0;
+    clk_wait(4);
+
+    // a second fabric reset while the first access after the first one waits, clk at 1 and 4 ns
+    for (int period = 0; period < 2; period++) begin
+      clk_period_ns = period == 0 ? 1.0 : 4.0;
+      clk_wait(2);
+      for (int gap = 1; gap < 17; gap++)
+        for (int phase = 0; phase < 2; phase++) begin
+          flush_double_step(clk_period_ns * (0.2 + 0.5 * real'(phase)), gap, gap % 2 == 0, gap % 16, 16 + (gap + 5) % 16);
+          step++;
+        end
+    end
+    clk_period_ns = 1.0;
+    clk_wait(4);
+
+    // first clk domain access after a fabric reset at the rated clocks
+    for (int phase = 0; phase < 10; phase++)
+      for (int cut = 0; cut < 8; cut++)
+        flush_rated_step(0.05 + 0.1 * real'(phase), cut, (phase + cut) % 3);
+    $display("note: first clk domain access after a fabric reset at clk %.1f ns, hclk %.3f ns: %0d to %0d wait states, %0d usual",
+             clk_period_ns, 2.0 * HCLK_HALF_NS, flush_waits_least, flush_waits_most, flush_usual_most);
+    if (flush_waits_most > flush_usual_most + FLUSH_EXTRA_WAITS)
+      fail("Resets", $sformatf("first clk domain access after a fabric reset took %0d wait states, %0d usual",
+           flush_waits_most, flush_usual_most));
+
+    // with the clk domain in reset, an access at the release edge gets ERROR at once
+    core_reset_assert();
+    clk_wait(10);
+    fabric_reset_low();
+    ahb_set(0, 1'b0, ADDR_STATUS, '0);
+    ahb_set(1, 1'b0, ADDR_ID, '0);
+    ahb_release_first = 1'b1;
+    ahb_run(2);
+    if (!ahb_list_error[0] || ahb_list_waits[0] != 1)
+      fail("Resets", "STATUS read at the release of ahb_hresetn with rst_n low not answered ERROR at once");
+    if (ahb_list_error[1] || ahb_list_rdata[1] !== TILE_ID || ahb_list_waits[1] != 0)
+      fail("Resets", "ID read after the release of ahb_hresetn with rst_n low not answered at once");
+    core_reset_release(8);
+    ahb_abandon_at_once = 1'b0;
+    hclk_wait(20);
+    check_status_idle("Resets");
+  endtask
+
+  // POWER-UP
+  // rst_n is low and clk stopped while the fabric reset is applied and released, and an access starts.
+  // The first step is the real power-up. In the others a MICROCODE read was under way when clk stopped
+  // and rst_n fell, which leaves the crossing as power-up may.
+  int powerup_errors = 0;
+
+  task automatic powerup_step(input int stop_edges, input bit write, input int delay_hclk, input bit at_power_up);
+    logic [31:0] value;
+    logic [31:0] data;
+    string where;
+    value = write ? 32'(random_next()) | 32'h0001_0000 : '0;
+    where = at_power_up ? "at power-up"
+                        : $sformatf("clk stopped %0d edges after a MICROCODE read, clk started %0d hclk cycles later",
+                                    stop_edges, delay_hclk);
+    if (!at_power_up) begin
+      hclk_align(0.1 + 0.2 * real'(stop_edges % 4));
+      ahb_set(0, 1'b0, ADDR_MICROCODE + 12'd80, '0);
+      fork
+        ahb_run(1);
+        begin
+          wait_address_phase(ADDR_MICROCODE + 12'd80);
+          repeat (stop_edges) @(posedge clk);
+          clk_held = 1'b1;
+          #(clk_period_ns);
+          rst_n = 1'b0;
+          link_reset(int'(edge_count) + 1);
+          hclk_wait(2);
+          ahb_hresetn = 1'b0;
+        end
+      join
+      if (ahb_list_done[0] && (ahb_list_error[0] || ahb_list_rdata[0] !== 32'hDEAD_0014))
+        fail("Resets", $sformatf("MICROCODE 20 read before the resets gave %08h, %s", ahb_list_rdata[0], where));
+    end else begin
+      ahb_hresetn = 1'b0;
+    end
+    hclk_wait(4);
+    ahb_hresetn = 1'b1;
+    hclk_wait(2);
+    ahb_set(0, 1'b0, ADDR_ID, '0);
+    ahb_set(1, 1'b0, ADDR_ID, '0);
+    ahb_run(2);
+    for (int index = 0; index < 2; index++)
+      if (ahb_list_error[index] || ahb_list_rdata[index] !== TILE_ID || ahb_list_waits[index] != 0)
+        fail("Resets", $sformatf("ID read with rst_n low and clk stopped not answered OKAY at once, %s", where));
+
+    ahb_set(0, write, write ? ADDR_MICROCODE + 12'd48 : ADDR_NANOCODE + 12'd48, value);
+    fork
+      ahb_run(1);
+      begin
+        hclk_wait(delay_hclk);
+        clk_held = 1'b0;
+        clk_wait(10);
+        #(clk_period_ns * release_phase);
+        rst_n = 1'b1;
+        core_reset_expectations();
+      end
+    join
+    if (!ahb_list_error[0] && write) begin
+      powerup_errors++;
+      fail("Resets", $sformatf("MICROCODE 12 write started with rst_n low answered OKAY, %s", where));
+    end
+    if (!ahb_list_error[0] && !write) begin
+      powerup_errors++;
+      fail("Resets", $sformatf("NANOCODE 12 read started with rst_n low answered OKAY with %08h, %s", ahb_list_rdata[0], where));
+    end
+    while (!link_started)
+      @(negedge clk);
+    power_on = 1'b0;
+    hclk_wait(20);
+    reg_read(ADDR_MICROCODE + 12'd48, data);
+    if (write && data === value)
+      fail("Resets", $sformatf("MICROCODE 12 took the write that started with rst_n low, %s", where));
+    if (!at_power_up && data !== 32'hC0DE_0C0C)
+      fail("Resets", $sformatf("MICROCODE 12 reads %08h after a reset with clk stopped, expected C0DE0C0C, %s", data, where));
+    if (!at_power_up)
+      reg_check(ADDR_NANOCODE + 12'd48, 32'h0000_BDCA, "Resets");
+  endtask
+
+  // An access under way when clk stops and rst_n falls completes OKAY, with its effect, only if it was
+  // answered while clk was stopped. One still waiting when clk runs again in reset gets ERROR.
+  task automatic core_reset_stopped_step(input int stop_edges, input bit write, input int delay_hclk);
+    logic [31:0] value;
+    logic [31:0] data;
+    bit answered_stopped;
+    bit error;
+    string access;
+    string where;
+    value = 32'(random_next()) | 32'h0001_0000;
+    access = write ? "MICROCODE 12 write" : "NANOCODE 12 read";
+    where = $sformatf("%s under way, clk stopped %0d edges after its address phase, rst_n low, clk started %0d hclk cycles later",
+                      access, stop_edges, delay_hclk);
+    hclk_align(0.1 + 0.2 * real'(stop_edges % 4));
+    ahb_set(0, write, write ? ADDR_MICROCODE + 12'd48 : ADDR_NANOCODE + 12'd48, value);
+    answered_stopped = 1'b0;
+    fork
+      ahb_run(1);
+      begin
+        wait_address_phase(write ? ADDR_MICROCODE + 12'd48 : ADDR_NANOCODE + 12'd48);
+        repeat (stop_edges) @(posedge clk);
+        clk_held = 1'b1;
+        #(clk_period_ns);
+        rst_n = 1'b0;
+        link_reset(int'(edge_count) + 1);
+        hclk_wait(delay_hclk);
+        answered_stopped = ahb_list_done[0];
+        clk_held = 1'b0;
+        clk_wait(10);
+        #(clk_period_ns * release_phase);
+        rst_n = 1'b1;
+        core_reset_expectations();
+      end
+    join
+    error = ahb_list_error[0];
+    if (answered_stopped && error)
+      fail("Resets", $sformatf("ERROR while clk was stopped, %s", where));
+    if (!answered_stopped && !error)
+      fail("Resets", $sformatf("OKAY once clk ran in reset, the clk domain had not answered before rst_n fell, %s", where));
+    if (!write && !error && ahb_list_rdata[0] !== 32'h0000_BDCA)
+      fail("Resets", $sformatf("read answered OKAY with %08h, %s", ahb_list_rdata[0], where));
+    while (!link_started)
+      @(negedge clk);
+    hclk_wait(20);
+    reg_read(ADDR_MICROCODE + 12'd48, data);
+    if (write && !error && data !== value)
+      fail("Resets", $sformatf("MICROCODE 12 reads %08h after a write answered OKAY, %s", data, where));
+    if ((!write || error) && data !== 32'hC0DE_0C0C)
+      fail("Resets", $sformatf("MICROCODE 12 reads %08h, expected C0DE0C0C, %s", data, where));
+    if (data !== 32'hC0DE_0C0C)
+      reg_write(ADDR_MICROCODE + 12'd48, 32'hC0DE_0C0C);
+  endtask
+
+  task automatic test_powerup();
+    ahb_wait_limit = 400;
+
+    // A falling edge of rst_n just after time zero holds the reset synchroniser in reset with clk
+    // stopped, as the asynchronous clear does in silicon whatever state the flops power up in.
+    rst_n = 1'b1;
+    #(0.05);
+    rst_n = 1'b0;
+    hclk_wait(3);
+    powerup_step(0, random_below(2) == 0, 40 + random_below(161), 1'b1);
+    ahb_set(0, 1'b1, ADDR_MICROCODE + 12'd48, 32'hC0DE_0C0C);
+    ahb_set(1, 1'b1, ADDR_MICROCODE + 12'd80, 32'hDEAD_0014);
+    ahb_set(2, 1'b1, ADDR_NANOCODE + 12'd48, 32'h0000_BDCA);
+    ahb_run(3);
+
+    // 64 more crossing states, the read and the write, clk started 40 to 200 hclk cycles later
+    for (int step = 0; step < 64; step++)
+      powerup_step(1 + step % 8, step / 8 % 2 == 1, 40 + 160 * (step / 16) / 3, 1'b0);
+    $display("note: 65 accesses started with rst_n low and clk stopped, %0d answered OKAY", powerup_errors);
+
+    // rst_n alone with clk stopped and an access under way
+    for (int step = 0; step < 32; step++)
+      core_reset_stopped_step(1 + step % 8, step / 8 % 2 == 0, 40 + 160 * (step / 16));
+    link_drain("after the power-up steps");
+    check_status_idle("Resets");
+  endtask
+
+  // POISON AFTER A CLEAR
+  // Two poison writes, to bank 6 then bank 4, around a CLEAR. What is seen must fit one order of the
+  // clear and the two writes, and POISON must name the first write after the clear.
+  int  done_fall_edge = -1;
+  bit  done_watch = 1'b0;
+
+  always @(negedge clk)
+    if (done_watch && done_fall_edge < 0 && diag_done === 1'b0)
+      done_fall_edge = int'(edge_count);
+
+  // Writes every row of every bank raw with one background, which leaves word 0 uncorrectable.
+  task automatic plant_uncorrectable_rows();
+    logic [31:0] background;
+    background = 32'h0000_0001;
+    while (word_status(pattern(0, 1'b0, background, 8'd0), 0) != 2)
+      background++;
+    clear_program();
+    program_nano[0] = nanocode_word(1, 1, 0, 0, 0, 1);
+    program_micro[0] = microcode_word(2, 0, background[15:0]);
+    program_micro[1] = microcode_word(2, 1, background[31:16]);
+    program_micro[2] = microcode_call(0, 0, 256, 1);
+    run_array_program("uncorrectable word 0 everywhere");
+  endtask
+
+  // Runs a short test so that diag_done is high, then writes CLEAR with partial writes to bank 6 and bank 4
+  // captured at set edges, counted from the edge after which diag_done is low. Returns that edge, counted from
+  // the hclk alignment, and the outcome: 0 neither poison write after the clear, 1 bank 4 alone, 2 both.
+  task automatic poison_order_step(input real phase_ns, input int first_capture, input int spacing,
+                                   input int row6, input int row4, input bit writes, output int fall, output int outcome);
+    int reference;
+    logic [31:0] poison_value;
+    logic [31:0] summary;
+    logic [31:0] status;
+    logic [31:0] word6;
+    logic [31:0] word4;
+    logic [7:0]  flags;
+    string where;
+    start_test(1'b0, 1'b0, 1'b0, 1'b1);
+    wait_done(2000, "START of a short test");
+    link_drain("before a CLEAR");
+    diag_hold++;
+    hclk_align(phase_ns);
+    reference = int'(edge_count);
+    if (writes) begin
+      scheduled_items.push_back('{gap: 1'b0, forced: 1'b0, op: OP_WRITE, bank: 3'd6, row: 8'(row6),
+                                  data: random_data(), enables: 32'h0000_00F0});
+      scheduled_edges.push_back(reference + first_capture);
+      scheduled_items.push_back('{gap: 1'b0, forced: 1'b0, op: OP_WRITE, bank: 3'd4, row: 8'(row4),
+                                  data: random_data(), enables: 32'h0000_00F0});
+      scheduled_edges.push_back(reference + first_capture + spacing);
+    end
+    done_fall_edge = -1;
+    done_watch = 1'b1;
+    hclk_wait(5);
+    reg_write(ADDR_CTRL, CTRL_CLEAR);
+    link_drain("poison writes around a CLEAR");
+    // the poison record is read 40 cycles after the last capture, as the window is judged
+    while (int'(edge_count) < reference + first_capture + spacing + 40)
+      @(negedge clk);
+    done_watch = 1'b0;
+    fall = done_fall_edge - reference;
+    reg_read(ADDR_POISON, poison_value);
+    reg_read(ADDR_BANK_SUMMARY, summary);
+    reg_read(ADDR_STATUS, status);
+    set_diag_sel(1, 6, 0, 15);
+    hclk_wait(5);
+    reg_read(ADDR_LOG_DATA, word6);
+    set_diag_sel(1, 4, 0, 15);
+    hclk_wait(5);
+    reg_read(ADDR_LOG_DATA, word4);
+    set_diag_sel(0, 0, 0, 0);
+
+    where = $sformatf("hclk phase %.2f ns, bank 6 row %0d captured %0d edges after diag_done fell, bank 4 row %0d %0d after that",
+                      phase_ns, row6, first_capture - fall, row4, spacing);
+    flags = summary[23:16];
+    outcome = flags == 8'h50 ? 2 : flags == 8'h10 ? 1 : 0;
+    if (flags != 8'h00 && flags != 8'h10 && flags != 8'h50)
+      fail("Partial writes and uncorrectable words", $sformatf("BANK_SUMMARY poison flags %02h fit no order of the clear and the writes, %s",
+           flags, where));
+    if (word6[6] !== flags[6] || word4[6] !== flags[4])
+      fail("Fail log", $sformatf("status words of banks 6 and 4 (%08h, %08h) disagree with BANK_SUMMARY %06h, %s",
+           word6, word4, summary, where));
+    if ((word6[6] && word6[15:8] !== 8'(row6)) || (word4[6] && word4[15:8] !== 8'(row4)))
+      fail("Fail log", $sformatf("status words of banks 6 and 4 (%08h, %08h) name the wrong rows, %s", word6, word4, where));
+    if (status[STATUS_POISON] !== (flags != 8'h00))
+      fail("Register map", $sformatf("STATUS %08h with BANK_SUMMARY %06h, %s", status, summary, where));
+    if (outcome == 2 && poison_value !== {16'b0, 8'(row6), 4'b0, 3'd6, 1'b1})
+      fail("Partial writes and uncorrectable words", $sformatf("POISON %08h, expected bank 6 row %0d (the first poison write after the clear), %s",
+           poison_value, row6, where));
+    if (outcome == 1 && poison_value !== {16'b0, 8'(row4), 4'b0, 3'd4, 1'b1})
+      fail("Partial writes and uncorrectable words", $sformatf("POISON %08h, expected bank 4 row %0d, %s", poison_value, row4, where));
+    if (outcome == 0 && poison_value !== 32'h0)
+      fail("Partial writes and uncorrectable words", $sformatf("POISON %08h with no poison flag, %s", poison_value, where));
+
+    // the tile's state, once judged, becomes the expected state
+    clear_expected_logs();
+    if (outcome >= 1)
+      note_poison(4, row4, int'(edge_count));
+    if (outcome == 2) begin
+      note_poison(6, row6, int'(edge_count));
+      expect_poison_bank = 3'd6;
+      expect_poison_row = 8'(row6);
+    end
+    window_settle_edge = int'(edge_count) + 9;
+    diag_hold--;
+  endtask
+
+  task automatic test_poison_order();
+    int fall;
+    int outcome;
+    int previous;
+    int point;
+    bit seen_alone;
+    string text;
+    plant_uncorrectable_rows();
+    load_idle_program(20);
+    point = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      poison_order_step(0.3 + 0.4 * real'(phase), 0, 1, 0, 0, 1'b0, fall, outcome);
+      if (fall < 16)
+        fail("Tests", $sformatf("diag_done fell %0d edges after the hclk alignment, too soon to schedule", fall));
+      for (int spacing = 1; spacing < 5; spacing++) begin
+        previous = 0;
+        seen_alone = 1'b0;
+        text = "";
+        for (int offset = -10; offset < 8; offset++) begin
+          poison_order_step(0.3 + 0.4 * real'(phase), fall + offset, spacing, point, 128 + point, 1'b1, fall, outcome);
+          point++;
+          if (outcome < previous)
+            fail("Partial writes and uncorrectable words", $sformatf("spacing %0d: outcome %0d at offset %0d after outcome %0d",
+                 spacing, outcome, offset, previous));
+          previous = outcome;
+          seen_alone |= outcome == 1;
+          text = {text, $sformatf(" %0d", outcome)};
+        end
+        $display("note: hclk phase %0d, spacing %0d, bank 6 captured -10 to 7 edges after diag_done fell:%s", phase, spacing, text);
+        if (previous != 2 || !seen_alone)
+          fail("Tests", $sformatf("spacing %0d: the sweep does not reach both orders of the clear and the writes", spacing));
+      end
+    end
+    link_drain("poison order");
+    for (int row = 0; row < point; row++) begin
+      push_read(6, row);
+      push_read(4, 128 + row);
+    end
+    link_drain("rows of the poison order steps");
+    check_poison_state();
   endtask
 
   // AHB-LITE
@@ -3153,16 +3771,28 @@ module sb_tile_tb;
     void'($value$plusargs("max_errors=%d", max_errors));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "march";
-    power_on_reset();
+    if (test_name == "powerup")
+      clk_held = 1'b1;
+    else
+      power_on_reset();
     case (test_name)
       "march": test_march();
       "stream": test_stream();
       "partial": test_partial();
-      "ecc": test_ecc();
+      "ecc": begin
+        test_ecc();
+        test_poison_order();
+      end
       "func": test_func();
       "faillog": test_faillog();
       "reset_core": test_reset_core();
-      "reset_ahb": test_reset_ahb();
+      "reset_ahb": begin
+        test_reset_ahb();
+        test_reset_flush();
+      end
+      "reset_flush": test_reset_flush();
+      "powerup": test_powerup();
+      "poison_order": test_poison_order();
       "ahb": test_ahb();
       "random": test_random();
       "sequencer": test_sequencer();
