@@ -9,14 +9,15 @@ engine over AHB-Lite on the tile's west edge. The ports and registers are
 specified in the interface document (Sugarberry-MBIST interface), and these
 notes give only what the chip needs beyond it.
 
-Figures of the built tile come from revision A's final database, the one that
-is handed over: routed, repaired after routing in the routing session, routed
-again and judged by one full sign-off run (run record "Tile: the repaired
-tile signed off, stray clock sinks, and repair in rounds", section Sign-off of
-the repaired tile). That run ends open on setup (1.4 ps on one port path),
-hold, clock slew and port skew, slew and IR drop, so the tile is not signed
-off. The bank is signed off. Revision B is built through global route only and
-has no figures of its own yet.
+Figures of the built tile come from the newest sign-off of revision A, the
+run record "Tile: revision A routed and repaired with the bank channels closed
+and the request registers centred" (sign-off at commit ``d563713``). Setup,
+hold and port skew pass there in every mode and corner, but clock slew at TT,
+slew on one pin and IR drop stay open, so the tile is not signed off. The bank
+is signed off. The RTL has changed since that run (the AHB crossing's fabric
+reset flush and its execution only out of reset), and the hand-off will be
+rebuilt from a new layout, whose figures replace these. Revision B is built
+through global route only and has no figures of its own yet.
 
 Tag pipeline link
 -----------------
@@ -168,41 +169,36 @@ tile's west edge (centre at x 0.1, y 296.464 um, M6). Both trees are built
 inside the tile, and the chip brings each clock to its pin only. The two
 clocks are asynchronous, and no phase relation between them is needed.
 
-The table gives the mean clock arrival at the top's own registers, measured
-from the clock pin on extracted parasitics by the sign-off run named above.
-Clock pins of the banks' registers are not counted there. Each bank adds a
-tree of its own behind its ``clk`` pin, with a mean insertion of 263 ps at SS
-(run record "Bank, placement to GDS", section Sign-off on the second pass).
+The table gives the ``clk`` arrival at the top's own registers, measured from
+the clock pin on extracted parasitics at SS in the ``func`` mode by the
+sign-off run named above. The banks' registers, behind each bank's own tree,
+are not counted. The run did not record the TT and FF arrivals, nor the mean
+arrival of ``hclk``.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - SS
-     - TT
-     - FF
-   * - ``clk`` insertion delay
-     - 693.3 ps
-     - 502.3 ps
-     - 395.3 ps
-   * - ``hclk`` insertion delay
-     - 80.8 ps
-     - 56.4 ps
-     - 43.1 ps
+   * - registers
+     - ``clk`` arrival at SS
+   * - all 8,211 of the top's registers
+     - 670.6 to 808.5 ps, mean 730.5 ps
+   * - request registers
+     - 695.1 to 725.6 ps
+   * - return registers
+     - 686.2 to 724.1 ps
 
-The same run gives a ``clk`` skew of 178.5 ps over the top's registers, a
-port skew of 62.0 ps (over its 50 ps limit, on one request register) and a
-worst clock-pin slew of 77.8 ps at TT (over its 60 ps limit on 13 pins).
+Port skew passes in that run, every port register lying within the 50 ps
+limit of the mean. Clock slew at TT does not, at 69.0 ps against the 60 ps
+limit on 11 clock pins.
 
-The port budgets count from the mean clock arrival at the tile's port
-registers (Sugarberry-MBIST specification, Timing budgets). The chip's tree
-must therefore deliver ``clk`` to the tile's pin about 690 ps (SS) ahead of
-the tag pipeline's link registers, so that both sides of the link are clocked
+The port budgets count from the mean clock arrival at the top's own registers
+(Sugarberry-MBIST specification, Timing budgets). The chip's tree must
+therefore deliver ``clk`` to the tile's pin about 730 ps (SS) ahead of the tag
+pipeline's link registers, so that both sides of the link are clocked
 together. The Liberty views carry the insertion delay in their arcs, with the
-tile's clocks propagated. For example, the SS view gives 894 ps (fall) and
-907 ps (rise) from ``clk`` to ``ret_valid`` at the smallest load. A chip that times the tile by its views
-therefore adds nothing for the tile's tree, and a chip whose tree is built to
-latency targets takes the figures above.
+tile's clocks propagated. A chip that times the tile by its views therefore
+adds nothing for the tile's tree, and a chip whose tree is built to latency
+targets takes the figures above.
 
 Resets
 ~~~~~~
@@ -306,12 +302,12 @@ of the specification (Sugarberry-MBIST specification, Clocks and resets). In
      - at most 1 ns from the pin, no hold check
      - reset synchroniser in ``u_reset``
 
-The handed-over SDC of each mode states these budgets, and the tile meets them
-in the sign-off run named above (setup +15.7 ps at SS, hold +4.1 ps at FF, both
-modes). A flat timing run of the tile and bank netlists counts the same
-budgets from a bank register's clock arrival and fails only on port paths (func
-setup -22.7 ps at SS, hold -3.8 ps at FF), as that run record gives in its
-section Own checks on this run.
+The hand-off SDCs state these budgets. The tile meets them in the sign-off run
+named above, with every setup and hold check passing in both modes at every
+corner (worst setup +23.5 ps at SS in ``func``, worst hold +10.0 ps at FF). A
+flat timing run of the tile and bank netlists of the same database counts the
+budgets from the same registers and passes too (``func`` setup +14.1 ps at SS,
+hold +2.1 ps at FF).
 
 Scan
 ----
@@ -383,14 +379,13 @@ from revision A's pin file. The pin file of each hand-off is binding.
      - 0.384 um
      - y 270.012 to 329.916 um
 
-The table is that of the final database handed over today. Its request pins
-at x 117.2 to 117.8 um and 142.2 to 142.7 um meet the ends of two M7 supply
-straps and carry the open DRC markers of the sign-off run. The current flow
-places the pins after the grid, clear of every supply shape on their layer,
-and steps both link rows 0.384 um: the request row then runs from x = 102 to
-218.364 um and the return row from y = 310.12 to 419.472 um, with the west
-group unchanged. Those positions hold once the tile is routed with the current
-flow.
+The table is read from the pin file of the hand-off last written, which is of
+an earlier layout than the sign-off run named above. In that layout the
+request pins at x 117.2 to 117.8 um and 142.2 to 142.7 um meet the ends of two
+M7 supply straps. The current flow places the pins after the grid, clear of
+every supply shape on their layer, and steps both link rows 0.384 um. The
+request row then runs from x = 102 to 218.364 um, the return row from
+y = 310.12 to 419.472 um and the west row to y = 334.236 um.
 
 Supply
 ~~~~~~
@@ -413,21 +408,20 @@ banks in array test, split 0.75% in the bank and 2.25% at the top because the
 two drops add. The drop in the chip grid above the farms is outside this
 budget.
 
-- The final database handed over today is built with the current grid, so
-  its farms are those above and agree with the farm tables of the sign-off
+- The layout of the sign-off run named above is built with the current grid,
+  so its farms are those above and agree with the farm tables of the sign-off
   configurations.
 - The bank's own drop is 0.37% on each rail, against its 0.75% (run record
   "Bank, placement to GDS").
 - The top's drop on sign-off's item stays open: sign-off loads each bank at
   one node at its centre and reads VDD 4.13% and VSS 4.18% there. With each
   bank's current drawn evenly at the vias on its M6 supply pins, the
-  project's own check reads VDD 0.915% and VSS 1.600% on the handed-over
-  database, within the 2.25% (run record "Tile: the repaired tile signed
-  off, stray clock sinks, and repair in rounds").
+  project's own check reads VDD 0.915% and VSS 1.600% on the same database,
+  within the 2.25%.
 
-The tile draws 282.9 mW on the march run in that sign-off run, 275.6 mW of it
-in the eight banks. The SRAMs are taken at 4 mW for each 256x64 macro and 2 mW
-for each 256x32, 144 mW for the tile.
+The tile draws 283.2 mW on the march run in that sign-off run. The SRAMs are
+taken at 4 mW for each 256x64 macro and 2 mW for each 256x32, 144 mW for the
+tile.
 
 Revision B
 ~~~~~~~~~~
@@ -475,17 +469,23 @@ files are named ``sb_bank`` in the same way.
      - netlist with the chains stitched, without taps and fillers
    * - ``sb_tile.spef``
      - parasitics of the final database
-   * - ``sb_tile_func.sdc``, ``sb_tile_shift.sdc``
-     - constraints of each mode, with the files they source inlined
+   * - one SDC for each mode and corner
+     - constraints of that mode and corner, standing alone
    * - ``sb_tile_pins.tsv``
      - one row for each signal pin: name, direction, layer, edge, the centre
        of its shape (x and y in um) and its width along the edge in um
 
 - The kit has one set of extraction rules, and sign-off reads the same
   parasitics at SS, TT and FF, so one SPEF serves all three corners.
-- Each SDC sources the sign-off command's ``sdc.tcl`` where it is installed.
-  Its ``at_mean_arrival`` counts every budget from the mean clock arrival at
-  the port registers. That file is not part of the hand-off.
+- Each SDC stands alone. The clock pin from which its port budgets count, that
+  of the register that sign-off takes for the mean clock arrival at the top's
+  own registers in that mode and corner, is written into it by the hand-off
+  flow.
+- The kit's clock gate passes no rising edge in OpenSTA while its enable or
+  test enable is held at 1, so in shift mode the registers behind a gate, a
+  reference register among them, are left unclocked and the port delays have
+  no effect. Read the sequential Liberty as sign-off does, with the condition
+  removed from the gate's falling clock arc. Each SDC's header says so.
 - The pin file names an edge of the notch as the notch's own edge, so
   ``notch_west`` is the notch's west edge at x 100 um, with the tile to its
   west. The tile's outer edges are ``west``, ``south``, ``east`` and

@@ -130,6 +130,10 @@ Ports
 Every output is driven from a register. Every input except ``rst_n``,
 ``scan_en`` and ``test_mode`` is captured by a register of its own clock.
 
+``clk`` may run slower than 1.0 GHz or stop, and ``hclk`` slower than 500 MHz.
+Figures given in ``hclk`` cycles (wait states, the extra wait states after a
+fabric reset, the 16 cycles after ``rst_n`` rises) hold at the rated clocks.
+
 Request link
 ------------
 
@@ -225,7 +229,8 @@ bank 0 again and a read of bank 0 on three consecutive cycles issue in slots 1,
 
 Throughput is one access per cycle. A stream of partial writes to one bank runs
 at two in every four cycles (partial, partial, stall, stall). A stream of
-partial writes that alternates between two or more banks runs at one per cycle.
+partial writes that visits three or more banks in turn runs at one per cycle,
+and one that alternates between two banks at two in every three cycles.
 
 Requests that meet on one row
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -330,8 +335,9 @@ nothing of the old word, so it is never poisoned, and a row can be mended by
 partial writes that each cover whole words. A poison write sets
 the bank's sticky poison flag and records the bank and row in ``POISON`` (the
 first poison write after a clear is kept, and of banks that write poison in the
-same cycle the lowest is recorded). A word written by a full write is
-always written clean.
+same cycle the lowest is recorded). A poisoning partial write whose
+write-back a full write at s+1 cancels still counts as a poison write. A word
+written by a full write is always written clean.
 
 Return link
 -----------
@@ -496,8 +502,9 @@ A write of ``CTRL`` with START set starts the microcode at word 0 and clears
 test ``req_credit`` and ``ret_valid`` are held low at the pins, and a
 ``req_valid`` seen at the pins is dropped and sets ``STATUS.LINK_ERR``. The tag
 pipeline must be stopped for the whole test. It keeps the credits it held,
-because the generator counts credits of its own, so traffic can resume in the
-cycle after ``diag_done`` rises without a reset.
+because the generator counts credits of its own, so no reset is needed to
+resume. A request captured at the edge after the one at which ``diag_done``
+rises, or later, is served.
 
 The test ends when the microcode reaches END. ``diag_done`` then rises once
 every access of the test has completed: in an array test, once the last compare
@@ -521,7 +528,7 @@ Microcode
 Each word has its opcode in bits [31:28]. The engine runs one word per cycle,
 except CALL, which lasts as long as its nanocode. A CALL that follows a CALL
 starts in the cycle after the first one's last nanocode word, so loops of calls
-run without gaps.
+run without gaps. After word 31 the engine continues at word 0.
 
 .. list-table::
    :header-rows: 1
@@ -801,18 +808,26 @@ another register. An abandoned read changes nothing.
 
 ``ahb_hreadyout`` stays high after the release. A transfer whose address phase
 is taken at the release edge (the first ``hclk`` edge that sees ``ahb_hresetn``
-high) is accepted. ``ID`` reads and ERROR responses are answered as usual. An
-access to a ``clk`` domain register that starts at the release edge or at one
-of the next three ``hclk`` edges is accepted and completes normally, with up to
-four wait states more than usual, because the slave sends nothing into the
-``clk`` domain until an abandoned request can no longer be taken there.
-Accesses that start later are answered as usual.
+high) is accepted. ``ID`` reads and ERROR responses (unmapped or misaligned
+addresses, and the ``clk`` domain in reset) are answered at once, as usual. An
+access to a ``clk`` domain register that starts at or after the release edge
+is accepted and completes normally once ``clk`` runs, with up to six more wait
+states at the rated clocks than usual, because the slave sends nothing into
+the ``clk`` domain until the ``clk`` side has shown that it can no longer take
+the abandoned request.
+
+The link and the ``clk`` domain do not depend on ``hclk``, which may stop, or
+never start with the slave never reset.
 
 While the ``clk`` domain is in reset, every access but ``ID`` gets an ERROR
 response, and an access under way when ``rst_n`` falls completes with OKAY if
 the ``clk`` domain had already answered, else with ERROR. OKAY always means
 that the access took effect, and ERROR that it did not. An access that starts
 16 or more ``hclk`` cycles after ``rst_n`` rises is answered normally.
+
+While ``clk`` is stopped, an access to a ``clk`` domain register waits for it.
+Until ``clk`` has run with ``rst_n`` low after power-up, such an access gets
+ERROR, at once or once ``clk`` runs.
 
 Scan
 ----

@@ -181,6 +181,106 @@ The frozen RTL gives 17,236 and 25,603 (Cell count, above). The top is above
 its estimate mainly because of the 8-entry queue of 301-bit requests and the
 48 words of code store.
 
+Bank ports
+~~~~~~~~~~
+
+``sb_bank`` has one parameter, ``FAIL_LOG_DEPTH`` (2 to 6), and the ports
+below. Every input is captured by a register of the bank and every output
+comes from one. Edges are counted from the edge at which the bank captures an
+input (edge ``e``), and slot ``s`` is the edge at which it captures a request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - clk
+     - in
+     - 1
+     - core clock
+   * - rst_n
+     - in
+     - 1
+     - synchronous reset from the top's reset pipeline, active low, held low
+       for at least eight cycles
+   * - req_valid
+     - in
+     - 1
+     - a request for this bank
+   * - req_op
+     - in
+     - 2
+     - 0 read, 1 full write (byte enables ignored), 2 partial write, 3 no
+       operation
+   * - req_row
+     - in
+     - 8
+     - row
+   * - req_data
+     - in
+     - 256
+     - write data
+   * - req_be
+     - in
+     - 32
+     - byte enables of a partial write
+   * - ret_valid
+     - out
+     - 1
+     - read data is present
+   * - ret_data, ret_ecc
+     - out
+     - 256, 8
+     - corrected data and ECC status as at the tile's return port, zero while
+       ``ret_valid`` is low
+   * - tst_en, tst_we, tst_cmp
+     - in
+     - 1, 1, 1
+     - array-test access, write (else read), compare a read
+   * - tst_row, tst_pat, tst_inv, tst_bg
+     - in
+     - 8, 2, 1, 32
+     - row, pattern select, invert, background
+   * - log_clear
+     - in
+     - 1
+     - one-cycle pulse, clears the fail log and the three flags
+   * - log_rd_en, log_rd_addr
+     - in
+     - 1, 7
+     - fail-log read, address ``{entry, word}``
+   * - log_rd_data
+     - out
+     - 32
+     - the word read, zero without ``log_rd_en``
+   * - log_fail, log_overflow, log_poison
+     - out
+     - 1, 1, 1
+     - the bank's sticky flags: a failure logged, the log overflowed, a poison
+       write
+   * - scan_en, test_mode
+     - in
+     - 1, 1
+     - scan shift enable and test mode
+   * - scan_in, scan_out
+     - in, out
+     - 4, 4
+     - the bank's four scan chains
+
+- A read captured at edge ``e`` is at the output register (``ret_*``) at edge
+  ``e+3``.
+- After a partial write in slot ``s`` the driver keeps slot ``s+2`` free for
+  the write-back. The bank does not check this, and a request captured in that
+  slot is lost.
+- ``tst_*`` act in the slot of the edge that captures them and take the SRAM
+  ahead of a request or write-back. A compare is logged (entry and
+  ``log_fail``) at edge ``e+3``.
+- ``log_rd_data`` gives the addressed word at edge ``e+1``, where ``e`` is the
+  edge that captures ``log_rd_en`` and ``log_rd_addr``. Words are numbered as
+  in the interface document (Diagnostic window).
+
 Pipelines
 ---------
 
@@ -464,6 +564,22 @@ Changes after the freeze
        the queue's ``queue_empty`` reached the code stores' clock-gate
        enables in the west arm, 887 ps of a 1,000 ps cycle before the
        tree, because the refusal was shared by every write enable.
+   * - ``sb_ahb_slave`` and ``sb_regs``: after a fabric reset the slave
+       launches nothing into the ``clk`` domain until the flush handshake
+       (``x_flush``, ``x_flushed``) has completed, in place of a guard of
+       four ``hclk`` cycles. An access executes, and is acknowledged, only
+       at an edge at which the ``clk`` domain is out of reset.
+     - Bench runs ``+test=reset_ahb`` and ``+test=powerup`` fail on the frozen
+       RTL: with ``clk`` stopped or slower than 1 GHz, the transfer taken at
+       the release edge is answered OKAY with the dropped request's
+       acknowledge and lost, and at power-up with ``clk`` not yet running an
+       access is answered OKAY while ``rst_n`` is low.
+   * - ``sb_collector``: the bank flags are held out of ``BANK_SUMMARY`` for
+       three cycles after a clear instead of six.
+     - Bench run ``+test=ecc`` fails on the frozen RTL: poison writes that
+       reach their banks after a clear, but inside the longer window, showed
+       together when it ended, and ``POISON`` named the lowest bank rather
+       than the first.
 
 Clocks and resets
 -----------------
@@ -503,16 +619,32 @@ Clocks and resets
   either.
 - ``ahb_hresetn`` is released synchronously to ``hclk`` by the system, so it is
   a synchronous input timed with the AHB budget and has no synchroniser.
-- ``ahb_hresetn`` drops the crossing request at once, but the ``clk`` side can
-  still take that request up to two ``clk`` edges after the reset edge, and its
-  acknowledge can stay up for three more edges, with every crossing path within
-  its 1 ns bound. The payload registers therefore have no reset and are loaded
-  only when a request is sent. After the release the slave sends no request for
-  four ``hclk`` cycles, nor while the old acknowledge shows in its synchroniser.
-  In the worst case the old acknowledge has gone from the synchroniser input
-  2 ns before it could be taken for the answer to a new request, and the payload
-  stays put for 8 ns after the old request was last taken, so the dropped write
-  lands whole or not at all.
+- ``ahb_hresetn`` drops the crossing request ``x_req`` at once, but the
+  ``clk`` side can still hold that request in its synchroniser or its decode
+  and capture stages for as long as ``clk`` is slow or stopped. The slave
+  therefore launches no request after a fabric reset until a flush has
+  completed. The reset sets a flush request ``x_flush`` on ``hclk``, which
+  reaches the ``clk`` side through a two-flop synchroniser. The ``clk`` side
+  answers with the flop ``x_flushed``, which it sets only while its
+  synchronised flush request is high and its request synchroniser output, its
+  decode and capture stages and its acknowledge are all low, and which returns
+  to the slave through a two-flop synchroniser.
+- The ``clk`` side takes the flush request no earlier than the edge at which
+  ``x_req`` fell, so once ``x_flushed`` is set the ``clk`` side can neither
+  take nor answer the dropped request. The slave drops ``x_flush`` when it sees ``x_flushed`` and
+  launches again only after ``x_flushed`` has fallen, so the next fabric reset
+  cannot take a stale answer. The wait is counted in ``clk`` edges rather than
+  in time, and it holds with ``clk`` slower than 1 GHz or stopped.
+- The dropped request can still execute once ``clk`` runs. It then lands whole
+  with its own address and data, because the payload registers have no reset
+  and are loaded only at a launch, which comes after the flush.
+- On the ``clk`` side an access executes (registers and code stores written,
+  read data and error loaded, acknowledge raised) only at an edge at which the
+  ``clk`` domain is out of reset. An access captured but not executed when the
+  reset comes is dropped, and the ready level falls with it, so the slave
+  answers ERROR. OKAY therefore always means that the access took effect. This
+  holds at power-up too, where an access waits for ``clk`` and then gets ERROR
+  while ``rst_n`` is low.
 - Clock gates (ICG cells behind ``sb_clock_gate``, test enable from
   ``scan_en``) gate the fail-log entries, the code stores, the queue entries and
   the wide data registers.
