@@ -9,15 +9,12 @@ engine over AHB-Lite on the tile's west edge. The ports and registers are
 specified in the interface document (Sugarberry-MBIST interface), and these
 notes give only what the chip needs beyond it.
 
-Figures of the built tile come from the newest sign-off of revision A, the
-run record "Tile: revision A routed and repaired with the bank channels closed
-and the request registers centred" (sign-off at commit ``d563713``). Setup,
-hold and port skew pass there in every mode and corner, but clock slew at TT,
-slew on one pin and IR drop stay open, so the tile is not signed off. The bank
-is signed off. The RTL has changed since that run (the AHB crossing's fabric
-reset flush and its execution only out of reset), and the hand-off will be
-rebuilt from a new layout, whose figures replace these. Revision B is built
-through global route only and has no figures of its own yet.
+Figures of the built tile come from the newest sign-off of revision A, the run record "Tile: the crossing's flush and the collector's window, laid
+out again on a rebuilt bank" (sign-off at commit ``dac2571``), on which the hand-off is built.
+Setup, hold, clock slew and port skew pass there in every mode and corner,
+but slew on eight pins and IR drop stay open, so the tile is not signed off.
+The bank is signed off. Revision B is built through global route only and has
+no figures of its own yet.
 
 Tag pipeline link
 -----------------
@@ -169,31 +166,35 @@ tile's west edge (centre at x 0.1, y 296.464 um, M6). Both trees are built
 inside the tile, and the chip brings each clock to its pin only. The two
 clocks are asynchronous, and no phase relation between them is needed.
 
-The table gives the ``clk`` arrival at the top's own registers, measured from
-the clock pin on extracted parasitics at SS in the ``func`` mode by the
-sign-off run named above. The banks' registers, behind each bank's own tree,
-are not counted. The run did not record the TT and FF arrivals, nor the mean
-arrival of ``hclk``.
+The table gives the mean clock arrival at the top's own registers, measured
+from the clock pin on extracted parasitics in the sign-off run named above,
+one corner a session, as the hand-off flow records it for the reference
+register of each corner. The banks' registers, behind each bank's own tree,
+are not counted.
 
 .. list-table::
    :header-rows: 1
 
-   * - registers
-     - ``clk`` arrival at SS
-   * - all 8,211 of the top's registers
-     - 670.6 to 808.5 ps, mean 730.5 ps
-   * - request registers
-     - 695.1 to 725.6 ps
-   * - return registers
-     - 686.2 to 724.1 ps
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - ``clk`` mean arrival
+     - 813.3 ps
+     - 587.2 ps
+     - 459.9 ps
+   * - ``hclk`` mean arrival
+     - 81.2 ps
+     - 56.6 ps
+     - 43.3 ps
 
-Port skew passes in that run, every port register lying within the 50 ps
-limit of the mean. Clock slew at TT does not, at 69.0 ps against the 60 ps
-limit on 11 clock pins.
+At SS the ``clk`` skew over the top's registers is 117.4 ps. Port skew passes
+in that run, every port register lying within the 50 ps limit of the mean,
+and clock slew at TT stays within its 60 ps limit.
 
 The port budgets count from the mean clock arrival at the top's own registers
 (Sugarberry-MBIST specification, Timing budgets). The chip's tree must
-therefore deliver ``clk`` to the tile's pin about 730 ps (SS) ahead of the tag
+therefore deliver ``clk`` to the tile's pin about 813 ps (SS) ahead of the tag
 pipeline's link registers, so that both sides of the link are clocked
 together. The Liberty views carry the insertion delay in their arcs, with the
 tile's clocks propagated. A chip that times the tile by its views therefore
@@ -304,9 +305,9 @@ of the specification (Sugarberry-MBIST specification, Clocks and resets). In
 
 The hand-off SDCs state these budgets. The tile meets them in the sign-off run
 named above, with every setup and hold check passing in both modes at every
-corner (worst setup +23.5 ps at SS in ``func``, worst hold +10.0 ps at FF). A
+corner (worst setup +9.9 ps at SS in ``func``, worst hold +9.6 ps at FF). A
 flat timing run of the tile and bank netlists of the same database counts the
-budgets from the same registers and passes too (``func`` setup +14.1 ps at SS,
+budgets from the same registers and passes too (``func`` setup +9.9 ps at SS,
 hold +2.1 ps at FF).
 
 Scan
@@ -364,28 +365,23 @@ from revision A's pin file. The pin file of each hand-off is binding.
      - notch's south edge (y 308.12 um)
      - 303
      - M5 (0.024 um), M7 (0.032 um)
-     - 0.192 um
-     - x 102.012 to 159.996 um
+     - 0.384 um
+     - x 102.012 to 217.980 um
    * - return
      - notch's west edge (x 100 um)
      - 266
      - M4 (0.024 um), M6 (0.032 um)
-     - 0.192 um
-     - y 310.140 to 360.976 um
+     - 0.384 um
+     - y 310.140 to 419.856 um
    * - west
      - tile's west edge (x 0 um)
      - 157
      - M4 (0.024 um), M6 (0.032 um)
      - 0.384 um
-     - y 270.012 to 329.916 um
+     - y 270.012 to 334.236 um
 
-The table is read from the pin file of the hand-off last written, which is of
-an earlier layout than the sign-off run named above. In that layout the
-request pins at x 117.2 to 117.8 um and 142.2 to 142.7 um meet the ends of two
-M7 supply straps. The current flow places the pins after the grid, clear of
-every supply shape on their layer, and steps both link rows 0.384 um. The
-request row then runs from x = 102 to 218.364 um, the return row from
-y = 310.12 to 419.472 um and the west row to y = 334.236 um.
+The pins are placed after the supply grid, clear of every supply shape on
+their layer.
 
 Supply
 ~~~~~~
@@ -419,7 +415,7 @@ budget.
   project's own check reads VDD 0.915% and VSS 1.600% on the same database,
   within the 2.25%.
 
-The tile draws 283.2 mW on the march run in that sign-off run. The SRAMs are
+The tile draws 283.6 mW on the march run in that sign-off run. The SRAMs are
 taken at 4 mW for each 256x64 macro and 2 mW for each 256x32, 144 mW for the
 tile.
 

@@ -19,16 +19,16 @@ tile,bench_link_accesses_per_kcycle,1000
 tile,bench_march_cycles,2567
 tile,bench_march_end_ns,3544
 tile,bench_march_start_ns,977
-tile,cell_area_um2,5854.32
+tile,cell_area_um2,5882.48
 tile,core_area_um2,220949
 tile,die_area_um2,221168
-tile,excepted_endpoints,1672
+tile,excepted_endpoints,1848
 tile,exceptions,10
-tile,hold_slack_ns,0.009982
+tile,hold_slack_ns,0.00961
 tile,max_delays_ns,1
 tile,period_ns,1
-tile,power_mw,283.242
-tile,setup_slack_ns,0.023457
-tile,synth_cells,26197
-tile,timed_endpoints,39795
-tile,wire_length_um,1.13352e+06
+tile,power_mw,283.558
+tile,setup_slack_ns,0.009881
+tile,synth_cells,26167
+tile,timed_endpoints,39799
+tile,wire_length_um,1.12607e+06

@@ -510,3 +510,33 @@ flow's own figure on placement estimates.
      - PASS (448 windows)
      - not counted
      - ``tile_route_a.rst``
+   * - tile A, RTL of ``f7e8ff6`` on the rebuilt bank, global route (``27cc0bd``)
+     - tile
+     - global route
+     - +4.1
+     - 0.0
+     - +9.3
+     - 201
+     - not run
+     - not counted
+     - ``tile_flush.rst``
+   * - tile B, RTL of ``f7e8ff6`` on the rebuilt bank, global route (``27cc0bd``)
+     - tile
+     - global route
+     - -0.3
+     - -0.3
+     - +10.0
+     - 167
+     - not run
+     - not counted
+     - ``tile_flush.rst``
+   * - tile A, RTL of ``f7e8ff6``, routed and repaired in two rounds, slew ECO (``dac2571``)
+     - tile
+     - sign-off (FAIL: electrical slew on 8 pins at every corner, outside the SS-keyed row; clocks on its stale row; open: IR)
+     - +9.9
+     - 0.0
+     - +9.6
+     - 201
+     - PASS (448 windows)
+     - not counted
+     - ``tile_flush.rst``
