@@ -220,6 +220,9 @@ sessions give the mean ``clk`` arrival at the top's registers as 813.3 ps
 at SS, 587.2 ps at TT and 459.9 ps at FF (``hclk`` 81.2, 56.6 and
 43.3 ps), which the integration notes now give.
 
+The clean-clone CI run (``.ci/run`` with an empty home) passed 8 of 8 on
+the tree of this record's commit.
+
 Clock slew at TT
 ----------------
 
