@@ -810,11 +810,13 @@ another register. An abandoned read changes nothing.
 is taken at the release edge (the first ``hclk`` edge that sees ``ahb_hresetn``
 high) is accepted. ``ID`` reads and ERROR responses (unmapped or misaligned
 addresses, and the ``clk`` domain in reset) are answered at once, as usual. An
-access to a ``clk`` domain register that starts at or after the release edge
-is accepted and completes normally once ``clk`` runs, with up to six more wait
-states at the rated clocks than usual, because the slave sends nothing into
-the ``clk`` domain until the ``clk`` side has shown that it can no longer take
-the abandoned request.
+access to a ``clk`` domain register that starts at the release edge or at one
+of the next three ``hclk`` edges is accepted and completes normally, with up to
+four wait states more than usual at the rated clocks, because the slave sends
+nothing into the ``clk`` domain until the ``clk`` side has shown that it can no
+longer take the abandoned request. Accesses that start later are answered as
+usual. With ``clk`` slow or stopped the access waits for that answer, which
+is counted in ``clk`` edges.
 
 The link and the ``clk`` domain do not depend on ``hclk``, which may stop, or
 never start with the slave never reset.

@@ -565,9 +565,9 @@ Changes after the freeze
        enables in the west arm, 887 ps of a 1,000 ps cycle before the
        tree, because the refusal was shared by every write enable.
    * - ``sb_ahb_slave`` and ``sb_regs``: after a fabric reset the slave
-       launches nothing into the ``clk`` domain until the flush handshake
-       (``x_flush``, ``x_flushed``) has completed, in place of a guard of
-       four ``hclk`` cycles. An access executes, and is acknowledged, only
+       launches nothing into the ``clk`` domain until the two-phase flush
+       handshake (``x_flush``, ``x_flushed``) has completed, in place of a
+       guard of four ``hclk`` cycles. An access executes, and is acknowledged, only
        at an edge at which the ``clk`` domain is out of reset.
      - Bench runs ``+test=reset_ahb`` and ``+test=powerup`` fail on the frozen
        RTL: with ``clk`` stopped or slower than 1 GHz, the transfer taken at
@@ -623,18 +623,30 @@ Clocks and resets
   ``clk`` side can still hold that request in its synchroniser or its decode
   and capture stages for as long as ``clk`` is slow or stopped. The slave
   therefore launches no request after a fabric reset until a flush has
-  completed. The reset sets a flush request ``x_flush`` on ``hclk``, which
-  reaches the ``clk`` side through a two-flop synchroniser. The ``clk`` side
-  answers with the flop ``x_flushed``, which it sets only while its
-  synchronised flush request is high and its request synchroniser output, its
-  decode and capture stages and its acknowledge are all low, and which returns
-  to the slave through a two-flop synchroniser.
-- The ``clk`` side takes the flush request no earlier than the edge at which
-  ``x_req`` fell, so once ``x_flushed`` is set the ``clk`` side can neither
-  take nor answer the dropped request. The slave drops ``x_flush`` when it sees ``x_flushed`` and
-  launches again only after ``x_flushed`` has fallen, so the next fabric reset
-  cannot take a stale answer. The wait is counted in ``clk`` edges rather than
-  in time, and it holds with ``clk`` slower than 1 GHz or stopped.
+  completed. The flush is a two-phase handshake. At the first ``hclk`` edge of
+  a fabric reset the slave sets the flush level ``x_flush`` to the opposite of
+  the answer it sees, and ``x_flush`` reaches the ``clk`` side through a
+  two-flop synchroniser. The ``clk`` side copies its synchronised ``x_flush``
+  into the answer ``x_flushed`` only at an edge at which its request
+  synchroniser output, its decode and capture stages and its acknowledge are
+  all low, and holds it otherwise. The answer returns through a two-flop
+  synchroniser, and the slave launches only while the two are equal.
+- The ``clk`` side takes the new flush level no earlier than the edge at which
+  it sees ``x_req`` low, because both left the slave at the same edge through
+  equal synchronisers. Once the answer equals ``x_flush`` the ``clk`` side can
+  therefore neither take nor answer the dropped request. Setting ``x_flush``
+  against the answer seen, rather than toggling it, keeps an unanswered flush
+  pending through a second fabric reset. An answer copied after the first
+  reset is still valid then, because nothing has been launched since. One
+  round trip is needed, about 8 ns at the rated clocks, which gives the four
+  extra wait states of the interface document (Resets). The wait is counted in
+  ``clk`` edges rather than in time, so it holds with ``clk`` slower than
+  1 GHz or stopped.
+- While ``core_ready`` is low the slave launches nothing, and ``core_ready``
+  rises only after twelve quiet ``clk`` cycles with nothing captured. The
+  slave then takes the answer as it stands (``x_flush`` follows the
+  synchronised answer), and the ``clk`` domain reset clears the answer. This
+  also gives both flops a value once ``clk`` has run after power-up.
 - The dropped request can still execute once ``clk`` runs. It then lands whole
   with its own address and data, because the payload registers have no reset
   and are loaded only at a launch, which comes after the flush.

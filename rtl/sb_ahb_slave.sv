@@ -82,21 +82,32 @@ module sb_ahb_slave (
   // FLUSH AFTER A FABRIC RESET
   // hresetn drops x_req, but the clk side can still hold the dropped request in
   // its synchroniser or pipeline for as many hclk cycles as clk is slow or
-  // stopped. No request is launched until the clk side has answered a flush
-  // with x_flushed, which it raises only once it has seen x_req low and is idle,
-  // and has dropped the answer again, so that the next reset cannot take a
-  // stale one. The answer cannot rise again while x_flush is low.
+  // stopped. The flush is a two-phase handshake: at the first hclk edge of a
+  // fabric reset x_flush is set to the opposite of the answer the slave sees,
+  // and the clk side copies it into x_flushed only at an edge at which it holds
+  // no request. No request is launched until the synchronised answer equals
+  // x_flush. Setting x_flush against the answer seen, not toggling it, keeps an
+  // unanswered flush pending across a second reset, and an answer taken after
+  // a first reset stays valid since nothing is launched before it arrives.
+  // While the clk domain is not ready nothing is launched and core_ready rises
+  // only after twelve quiet clk cycles, so the slave takes the answer as it is;
+  // this also gives x_flush a value once clk has run after power-up.
   logic launch;
+  logic fabric_reset_seen;   // ahb_hresetn low at the previous edge
 
   always_ff @(posedge hclk) begin
-    if (!ahb_hresetn) begin
-      x_flush <= 1'b1;
-    end else if (flushed_sync) begin
-      x_flush <= 1'b0;
+    fabric_reset_seen <= !ahb_hresetn;
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!ahb_hresetn && !fabric_reset_seen) begin
+      x_flush <= !flushed_sync;
+    end else if (!ready_sync) begin
+      x_flush <= flushed_sync;
     end
   end
 
-  assign launch = (state == ISSUE) && ready_sync && !x_flush && !flushed_sync && !ack_sync;
+  assign launch = (state == ISSUE) && ready_sync && (x_flush == flushed_sync) && !ack_sync;
 
   // TRANSFER STATE
   always_ff @(posedge hclk) begin

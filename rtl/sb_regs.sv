@@ -80,10 +80,18 @@ module sb_regs (
   );
 
   // FLUSH ANSWER
-  // Raised only after flush_sync was taken with x_req already low, so with
-  // nothing in the request synchroniser, the pipeline or the acknowledge.
+  // x_flushed copies flush_sync only at an edge at which the request
+  // synchroniser output, the decode and capture stages and the acknowledge are
+  // all low, so an answer equal to x_flush means that the clk side took the
+  // flush with x_req already low and can neither take nor answer the dropped
+  // request. The reset gives it a value, and the slave takes any answer while
+  // core_ready is low.
   always_ff @(posedge clk) begin
-    x_flushed <= flush_sync && !req_sync && !decoding && !captured && !x_ack;
+    if (!rst_n) begin
+      x_flushed <= 1'b0;
+    end else if (!req_sync && !decoding && !captured && !x_ack) begin
+      x_flushed <= flush_sync;
+    end
   end
 
   // READY AFTER RESET

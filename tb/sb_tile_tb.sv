@@ -45,7 +45,7 @@ module sb_tile_tb;
   localparam real         HCLK_HALF_NS = 1.003;
   localparam real         HCLK_OFFSET_NS = 0.37;
   localparam int          TAG_COUNT_EDGE = 6;   // first edge after R at which the tag pipeline counts credits
-  localparam int          FLUSH_EXTRA_WAITS = 6; // more than usual for an access at the release of ahb_hresetn
+  localparam int          FLUSH_EXTRA_WAITS = 4; // more than usual for an access in the four hclk cycles from the release of ahb_hresetn
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -3072,9 +3072,131 @@ module sb_tile_tb;
       flush_usual_most = ahb_list_waits[0];
   endtask
 
+  // FABRIC RESET AT THE RATED CLOCKS, READ AT R TO R+12
+  localparam int DELAY_PHASES = 10;
+  localparam int DELAY_OFFSETS = 13;
+  localparam int DELAY_EARLY = 4;        // offsets that may take FLUSH_EXTRA_WAITS more
+
+  int delay_waits [0:DELAY_PHASES-1][1:4][0:DELAY_OFFSETS-1][0:1];
+  int delay_usual_most = 0;
+  int delay_usual_least = 1000;
+
+  function automatic real delay_phase_ns(int phase);
+    return 0.05 + 0.1 * real'(phase);
+  endfunction
+
+  function automatic int delay_cut(int phase, int offset);
+    return 1 + (phase + offset) % 5;
+  endfunction
+
+  function automatic int delay_word(int phase, int offset);
+    return (phase + 3 * offset) % 32;
+  endfunction
+
+  function automatic logic [11:0] delay_address(int phase, int low_edges, int offset);
+    case ((phase + low_edges + offset) % 3)
+      0: return ADDR_GEN_CREDITS;
+      1: return ADDR_SIG_EXP_LO;
+      default: return code_address(delay_word(phase, offset));
+    endcase
+  endfunction
+
+  function automatic logic [31:0] delay_expected(logic [11:0] address, int word);
+    case (address)
+      ADDR_GEN_CREDITS: return 32'h3;
+      ADDR_SIG_EXP_LO: return 32'h5EED_0F0F;
+      default: return code_expected[word];
+    endcase
+  endfunction
+
+  function automatic string delay_where(int phase, int low_edges, int offset, bit busy);
+    return $sformatf("read of %03h at R+%0d, hclk phase %.2f ns, ahb_hresetn low at %0d edges, %s",
+                     delay_address(phase, low_edges, offset), offset, delay_phase_ns(phase), low_edges,
+                     busy ? $sformatf("MICROCODE read cut at edge %0d", delay_cut(phase, offset)) : "slave idle");
+  endfunction
+
+  // ahb_hresetn is sampled low at low_edges hclk edges, with the slave idle or with a MICROCODE read cut,
+  // and a clk domain read has its address phase offset edges after the release edge R, behind ID reads.
+  task automatic flush_delay_step(input int phase, input int low_edges, input int offset, input bit busy);
+    logic [11:0] address;
+    logic [31:0] expected;
+    int word;
+    int cut_word;
+    int low_seen;
+    string where;
+    word = delay_word(phase, offset);
+    cut_word = (word + 16) % 32;
+    address = delay_address(phase, low_edges, offset);
+    expected = delay_expected(address, word);
+    where = delay_where(phase, low_edges, offset, busy);
+    hclk_align(delay_phase_ns(phase));
+
+    // reset, idle or in a read
+    if (busy) begin
+      ahb_set(0, 1'b0, code_address(cut_word), '0);
+      fork
+        ahb_run(1);
+        begin
+          wait_address_phase(code_address(cut_word));
+          repeat (delay_cut(phase, offset) - 1) @(posedge hclk);
+          fabric_reset_low();
+        end
+      join
+      if (ahb_list_done[0] && (ahb_list_error[0] || ahb_list_rdata[0] !== code_expected[cut_word]))
+        fail("Resets", $sformatf("MICROCODE read before the fabric reset gave %08h, %s", ahb_list_rdata[0], where));
+    end else begin
+      fabric_reset_low();
+    end
+
+    // The master releases ahb_hresetn at its next falling hclk edge, or at once if it has just abandoned
+    // the cut read. A longer reset therefore first waits until low_edges - 1 edges have sampled it low.
+    if (low_edges > 1) begin
+      #(0.1);
+      while (hreset_low_edges < low_edges - 1)
+        @(negedge hclk);
+    end
+
+    // ID reads, then the measured read
+    for (int index = 0; index < offset; index++)
+      ahb_set(index, 1'b0, ADDR_ID, '0);
+    ahb_set(offset, 1'b0, address, '0);
+    ahb_release_first = 1'b1;
+    fork
+      ahb_run(offset + 1);
+      begin
+        wait (ahb_hresetn === 1'b1);
+        low_seen = hreset_low_edges;
+      end
+    join
+    if (low_seen != low_edges)
+      fail("Tests", $sformatf("ahb_hresetn sampled low at %0d edges, %s", low_seen, where));
+    for (int index = 0; index < offset; index++)
+      if (ahb_list_error[index] || ahb_list_rdata[index] !== TILE_ID || ahb_list_waits[index] != 0)
+        fail("Resets", $sformatf("ID read at R+%0d not answered at once, %s", index, where));
+    if (!ahb_list_done[offset] || ahb_list_error[offset] || ahb_list_rdata[offset] !== expected)
+      fail("Resets", $sformatf("%s gave %08h, expected %08h", where, ahb_list_rdata[offset], expected));
+    delay_waits[phase][low_edges][offset][busy] = ahb_list_waits[offset];
+
+    // same read with no reset near it
+    hclk_wait(8);
+    ahb_set(0, 1'b0, address, '0);
+    ahb_run(1);
+    if (ahb_list_error[0] || ahb_list_rdata[0] !== expected)
+      fail("Register map", $sformatf("read of %03h gave %08h, expected %08h", address, ahb_list_rdata[0], expected));
+    if (ahb_list_waits[0] > delay_usual_most)
+      delay_usual_most = ahb_list_waits[0];
+    if (ahb_list_waits[0] < delay_usual_least)
+      delay_usual_least = ahb_list_waits[0];
+  endtask
+
   task automatic test_reset_flush();
     logic [31:0] data;
     int step;
+    int waits;
+    int allowed;
+    int late;
+    int delay_least [0:1][0:1] = '{'{1000, 1000}, '{1000, 1000}};  // [late][busy]
+    int delay_most [0:1][0:1] = '{'{0, 0}, '{0, 0}};
     reg_write(ADDR_GEN_CREDITS, 32'h3);
     reg_write(ADDR_SIG_EXP_LO, 32'h5EED_0F0F);
     for (int word = 0; word < 32; word++)
@@ -3134,6 +3256,40 @@ module sb_tile_tb;
     if (flush_waits_most > flush_usual_most + FLUSH_EXTRA_WAITS)
       fail("Resets", $sformatf("first clk domain access after a fabric reset took %0d wait states, %0d usual",
            flush_waits_most, flush_usual_most));
+
+    // clk domain read at R to R+12 after a fabric reset of 1 to 4 cycles, at the rated clocks
+    for (int phase = 0; phase < DELAY_PHASES; phase++)
+      for (int low_edges = 1; low_edges <= 4; low_edges++)
+        for (int offset = 0; offset < DELAY_OFFSETS; offset++)
+          for (int busy = 0; busy < 2; busy++)
+            flush_delay_step(phase, low_edges, offset, busy);
+    for (int phase = 0; phase < DELAY_PHASES; phase++)
+      for (int low_edges = 1; low_edges <= 4; low_edges++)
+        for (int offset = 0; offset < DELAY_OFFSETS; offset++)
+          for (int busy = 0; busy < 2; busy++) begin
+            waits = delay_waits[phase][low_edges][offset][busy];
+            late = offset >= DELAY_EARLY;
+            if (waits < delay_least[late][busy])
+              delay_least[late][busy] = waits;
+            if (waits > delay_most[late][busy])
+              delay_most[late][busy] = waits;
+          end
+    $display("note: clk domain read after a fabric reset of 1 to 4 cycles at the rated clocks: %s, %s, %0d to %0d usual",
+             $sformatf("%0d to %0d wait states at R to R+%0d (%0d to %0d with a read cut)", delay_least[0][0],
+                       delay_most[0][0], DELAY_EARLY - 1, delay_least[0][1], delay_most[0][1]),
+             $sformatf("%0d to %0d from R+%0d on (%0d to %0d cut)", delay_least[1][0], delay_most[1][0], DELAY_EARLY,
+                       delay_least[1][1], delay_most[1][1]),
+             delay_usual_least, delay_usual_most);
+    for (int phase = 0; phase < DELAY_PHASES; phase++)
+      for (int low_edges = 1; low_edges <= 4; low_edges++)
+        for (int offset = 0; offset < DELAY_OFFSETS; offset++)
+          for (int busy = 0; busy < 2; busy++) begin
+            waits = delay_waits[phase][low_edges][offset][busy];
+            allowed = offset >= DELAY_EARLY ? delay_usual_most : delay_usual_most + FLUSH_EXTRA_WAITS;
+            if (waits > allowed && error_count < max_errors)
+              fail("Resets", $sformatf("%s took %0d wait states, at most %0d allowed (%0d usual)",
+                   delay_where(phase, low_edges, offset, busy), waits, allowed, delay_usual_most));
+          end
 
     // with the clk domain in reset, an access at the release edge gets ERROR at once
     core_reset_assert();
