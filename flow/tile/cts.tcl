@@ -249,13 +249,9 @@ read_sdc $::env(PROJECT_ROOT)/flow/constraints/tile/func.sdc
 estimate_parasitics -placement
 stage_report 4_cts_before_repair
 
-# BANK CLOCK LEAD
-# A bank's pin must lead the registers of its column by about 100 ps at the fast corner, the
-# window that the specification derives (Clock tree): at most about 120 ps for the return path
-# into the column, at least about 87 ps for the request path into the bank. The tree builder
-# leaves leads from 100 to 210 ps, so BUFx4 delay buffers go ahead of each bank's clock buffer
-# until its lead is at most 105 ps. The lead is the mean arrival at the column's registers less
-# the arrival at the bank's pin, both at the fast corner.
+# BANK LEAD FIGURES
+# The lead is the mean arrival at the column's registers less the arrival at the bank's pin, both
+# at the fast corner.
 proc fast_arrival {pin} {
   sta::worst_slack_cmd max
   set vertex [lindex [$pin vertices] 0]
@@ -277,6 +273,115 @@ proc column_mean {column} {
   }
   return [expr {$sum / $count}]
 }
+
+# ROOT DELAY TRIM
+# The tree builder balances the registers against each bank's whole internal latency (152.6 ps
+# at the fast corner), while the specification's window (Clock tree) asks for a lead of about
+# 87 to 120 ps. On the layout of commit dac2571 the banks led their columns by 129 to 156 ps, the
+# bank's own step below delayed every bank, and the registers kept some 40 ps at the fast corner
+# (83 ps at the slow one) of insertion that no path needs. The latest branch of the tree is a
+# bank's with no delay buffer, so the same number of delay buffers comes out of the head of the
+# first delay chain on every other path, which moves every register by the same amount, while
+# the smallest bank lead stays at least trim_floor.
+set trim_floor 92.0
+proc delay_buffer {inst} {
+  return [expr {$inst ne "NULL" && ![$inst isBlock] && [string match delaybuf_* [$inst getName]]}]
+}
+proc chain_after {inst} {
+  set chain [list $inst]
+  while 1 {
+    set loads {}
+    foreach iterm [[[[lindex $chain end] findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] != 1 || ![delay_buffer [lindex $loads 0]]} break
+    lappend chain [lindex $loads 0]
+  }
+  return $chain
+}
+proc bank_leads {} {
+  set leads {}
+  for {set number 0} {$number < 8} {incr number} {
+    lappend leads [expr {[column_mean [expr {$number % 4}]] - [fast_arrival [get_pins u_bank$number/clk]]}]
+  }
+  return $leads
+}
+
+# The first chain on each path from the root, and the shortest first chain above any register
+# or clock gate; a path with none gives zero and no trim. A chain that clocks only banks stays.
+set chains {}
+set chain_used {}
+set trim_most 1000
+set paths [list [list [[$block findBTerm clk] getNet] -1 0]]
+while {[llength $paths]} {
+  lassign [lindex $paths end] net chain_index chain_length
+  set paths [lrange $paths 0 end-1]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[$inst isBlock]} continue
+    set cell [[$inst getMaster] getName]
+    if {![string match BUF* $cell] && ![string match INV* $cell]} {
+      set trim_most [expr {min($trim_most, $chain_length)}]
+      if {$chain_index >= 0} { dict set chain_used $chain_index 1 }
+      if {![string match ICG* $cell]} continue
+    }
+    set next_index $chain_index
+    set next_length $chain_length
+    set out_inst $inst
+    if {$chain_index < 0 && [delay_buffer $inst]} {
+      set chain [chain_after $inst]
+      set next_index [llength $chains]
+      lappend chains $chain
+      set next_length [llength $chain]
+      set out_inst [lindex $chain end]
+    }
+    set out [clock_buffer_out $out_inst]
+    if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+      lappend paths [list [$out getNet] $next_index $next_length]
+    }
+  }
+}
+set trim_chains {}
+dict for {index used} $chain_used {
+  lappend trim_chains [lindex $chains $index]
+}
+set first_leads [bank_leads]
+set trimmed 0
+while {[llength $trim_chains] && $trimmed < $trim_most} {
+  set leads [bank_leads]
+  set step_delay 0.0
+  foreach chain $trim_chains {
+    set buffer [lindex $chain $trimmed]
+    set step_delay [expr {max($step_delay, [fast_arrival [get_pins [$buffer getName]/Y]] \
+      - [fast_arrival [get_pins [$buffer getName]/A]])}]
+  }
+  if {[tcl::mathfunc::min {*}$leads] - $step_delay < $trim_floor} break
+  foreach chain $trim_chains {
+    set buffer [lindex $chain $trimmed]
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+  }
+  estimate_parasitics -placement
+  incr trimmed
+}
+puts [format "root delay trim: %d delay buffers from each of %d chains, smallest bank lead at the fast corner %.1f ps, then %.1f ps" \
+  $trimmed [llength $trim_chains] [tcl::mathfunc::min {*}$first_leads] [tcl::mathfunc::min {*}[bank_leads]]]
+
+# BANK CLOCK LEAD
+# A bank's pin must lead the registers of its column by about 100 ps at the fast corner, the
+# window that the specification derives (Clock tree): at most about 120 ps for the return path
+# into the column, at least about 87 ps for the request path into the bank. The tree builder
+# leaves leads from 100 to 210 ps, and the trim above takes off only what the smallest allows,
+# so BUFx4 delay buffers go ahead of each bank's clock buffer until its lead is at most 105 ps.
 set lead_limit 105.0
 set delay_buffers 0
 for {set number 0} {$number < 8} {incr number} {

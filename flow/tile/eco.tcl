@@ -82,11 +82,74 @@ proc repair_round {round} {
 
   global_route -start_incremental
 
+  # ROW-0 REPEATERS
+  # A row-0 bank output's repeater drives some 112 um of wire over the row-1 bank before any cell
+  # can stand on it. On the layout of commit dac2571 the first round's wire buffers on those nets
+  # stood over the bank, legalisation took them 36 to 52 um aside, and eight pins kept slew up to
+  # 505 ps. A repeater whose loads are over the repair's slew target is sized up first, and new
+  # cells over a bank go straight up or down to the row past the edge on their loads' side.
+  set slew_target [expr {0.9 * 320.0}]
+  set sized 0
+  foreach inst [$block getInsts] {
+    if {![string match row0_repeater_* [$inst getName]]
+        || [[$inst getMaster] getName] ne "BUFx6f_ASAP7_75t_R"} continue
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/Y]] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $slew_target} {
+      replace_cell [get_cells [$inst getName]] BUFx12f_ASAP7_75t_R
+      incr sized
+    }
+  }
+  puts "post-route repair, round $round: $sized row-0 repeaters sized up to BUFx12f"
+
   repair_design -slew_margin 10 -verbose
   repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 40 -verbose
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+  # New cells over a bank
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock]} { lappend banks [$inst getBBox] }
+  }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set lifted 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $old_insts [$inst getName]] || [$inst isBlock]} continue
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach bank $banks {
+      if {$cx <= [$bank xMin] || $cx >= [$bank xMax] || $cy <= [$bank yMin] || $cy >= [$bank yMax]} continue
+      set load_sum 0.0
+      set loads 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+          if {![$load isInputSignal]} continue
+          lassign [$load getAvgXY] found lx ly
+          if {$found} {
+            set load_sum [expr {$load_sum + $ly}]
+            incr loads
+          }
+        }
+      }
+      set load_y [expr {$loads ? $load_sum / $loads : $cy}]
+      set core_low [[$block getCoreArea] yMin]
+      if {$load_y >= ([$bank yMin] + [$bank yMax]) / 2 || [$bank yMin] - $row_height < $core_low} {
+        set y [$bank yMax]
+      } else {
+        set y [expr {[$bank yMin] - $row_height}]
+      }
+      $inst setLocation [$box xMin] $y
+      incr lifted
+      break
+    }
+  }
+  puts "post-route repair, round $round: $lifted new cells over a bank moved past its edge"
 
   # LEGALISE THE NEW CELLS
   # Cells that kept their master are locked; new and resized ones find room around them.
