@@ -9,10 +9,12 @@ engine over AHB-Lite on the tile's west edge. The ports and registers are
 specified in the interface document (Sugarberry-MBIST interface), and these
 notes give only what the chip needs beyond it.
 
-Figures of the built tile come from the newest sign-off of revision A, the run record "Tile: the crossing's flush and the collector's window, laid
-out again on a rebuilt bank" (sign-off at commit ``dac2571``), on which the hand-off is built.
-Setup, hold, clock slew and port skew pass there in every mode and corner,
-but slew on eight pins and IR drop stay open, so the tile is not signed off.
+Figures of the built tile come from the newest sign-off of revision A, the
+run record "Tile: the flush in one round trip, the tree's delay trim and the
+row-0 repair steps" (sign-off at commit ``1231a2d``), on which the hand-off
+is built. Setup, hold, clock slew and port skew pass there in every mode and
+corner, but slew on three pins and IR drop stay open, so the tile is not
+signed off.
 The bank is signed off. Revision B is built through global route only and has
 no figures of its own yet.
 
@@ -180,21 +182,21 @@ are not counted.
      - TT
      - FF
    * - ``clk`` mean arrival
-     - 813.3 ps
-     - 587.2 ps
-     - 459.9 ps
+     - 718.9 ps
+     - 517.5 ps
+     - 404.6 ps
    * - ``hclk`` mean arrival
-     - 81.2 ps
-     - 56.6 ps
-     - 43.3 ps
+     - 81.9 ps
+     - 57.2 ps
+     - 43.8 ps
 
-At SS the ``clk`` skew over the top's registers is 117.4 ps. Port skew passes
+At SS the ``clk`` skew over the top's registers is 138.6 ps. Port skew passes
 in that run, every port register lying within the 50 ps limit of the mean,
 and clock slew at TT stays within its 60 ps limit.
 
 The port budgets count from the mean clock arrival at the top's own registers
 (Sugarberry-MBIST specification, Timing budgets). The chip's tree must
-therefore deliver ``clk`` to the tile's pin about 813 ps (SS) ahead of the tag
+therefore deliver ``clk`` to the tile's pin about 719 ps (SS) ahead of the tag
 pipeline's link registers, so that both sides of the link are clocked
 together. The Liberty views carry the insertion delay in their arcs, with the
 tile's clocks propagated. A chip that times the tile by its views therefore
@@ -305,9 +307,9 @@ of the specification (Sugarberry-MBIST specification, Clocks and resets). In
 
 The hand-off SDCs state these budgets. The tile meets them in the sign-off run
 named above, with every setup and hold check passing in both modes at every
-corner (worst setup +9.9 ps at SS in ``func``, worst hold +9.6 ps at FF). A
+corner (worst setup +44.7 ps at SS in ``func``, worst hold +2.9 ps at FF). A
 flat timing run of the tile and bank netlists of the same database counts the
-budgets from the same registers and passes too (``func`` setup +9.9 ps at SS,
+budgets from the same registers and passes too (``func`` setup +14.1 ps at SS,
 hold +2.1 ps at FF).
 
 Scan
@@ -415,7 +417,7 @@ budget.
   project's own check reads VDD 0.915% and VSS 1.600% on the same database,
   within the 2.25%.
 
-The tile draws 283.6 mW on the march run in that sign-off run. The SRAMs are
+The tile draws 283.4 mW on the march run in that sign-off run. The SRAMs are
 taken at 4 mW for each 256x64 macro and 2 mW for each 256x32, 144 mW for the
 tile.
 

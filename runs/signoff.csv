@@ -19,16 +19,16 @@ tile,bench_link_accesses_per_kcycle,1000
 tile,bench_march_cycles,2567
 tile,bench_march_end_ns,3544
 tile,bench_march_start_ns,977
-tile,cell_area_um2,5882.48
+tile,cell_area_um2,5913.23
 tile,core_area_um2,220949
 tile,die_area_um2,221168
-tile,excepted_endpoints,1848
+tile,excepted_endpoints,1850
 tile,exceptions,10
-tile,hold_slack_ns,0.00961
+tile,hold_slack_ns,0.002934
 tile,max_delays_ns,1
 tile,period_ns,1
-tile,power_mw,283.558
-tile,setup_slack_ns,0.009881
-tile,synth_cells,26167
-tile,timed_endpoints,39799
-tile,wire_length_um,1.12607e+06
+tile,power_mw,283.356
+tile,setup_slack_ns,0.044716
+tile,synth_cells,26052
+tile,timed_endpoints,39803
+tile,wire_length_um,1.12242e+06

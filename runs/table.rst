@@ -540,3 +540,23 @@ flow's own figure on placement estimates.
      - PASS (448 windows)
      - not counted
      - ``tile_flush.rst``
+   * - tile A, RTL of ``cee284c``, tree trim and row-0 repair steps, global route (``1231a2d``)
+     - tile
+     - global route
+     - -3.4
+     - -3.4
+     - -2.3
+     - 220
+     - not run
+     - not counted
+     - ``tile_handshake.rst``
+   * - tile B, RTL of ``cee284c``, tree trim (5 buffers a chain), global route (``1231a2d``)
+     - tile
+     - global route
+     - -2.1
+     - -3.9
+     - +6.3
+     - 231
+     - not run
+     - not counted
+     - ``tile_handshake.rst``

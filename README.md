@@ -11,7 +11,7 @@ pseudo-request generator with a MISR for functional tests, a fail-bit-map
 collector and an AHB-Lite slave. The tile wraps around the tag pipeline's
 notch and ships in two outline revisions.
 
-![Tile, revision A, laid out again with the RTL of f7e8ff6, routed and repaired in two rounds, with fill (sign-off not passed): eight banks (blue) in two rows under the band and the west arm (brown, filled), the notch (hatched), the pin rows (dark red) and the M8 and M9 straps](runs/tile_flush_final.png)
+![Tile, revision A, laid out with the RTL of cee284c, routed and repaired in two rounds, with fill (sign-off not passed): eight banks (blue) in two rows under the band and the west arm (brown, filled), the notch (hatched), the pin rows (dark red) and the M8 and M9 straps](runs/tile_handshake_final.png)
 
 The specification is in `doc/`: `spec.rst` (structure, pipelines, floorplan,
 clocking, budgets), `interface.rst` (every port and register, fully enough to
@@ -23,58 +23,56 @@ The RTL is frozen as of commit `d7be038` (specification, RTL freeze and
 outline), with three later changes (specification, changes after the
 freeze): the START refusal in `sb_regs`, which leaves every output and
 register equal; the AHB crossing's flush after a fabric reset with execution
-only out of reset (`sb_ahb_slave`, `sb_regs`); and the collector's three-cycle
-window after a clear (`sb_collector`). The last two came with commit
-`f7e8ff6`, and each has bench runs that fail on the RTL before it. Figures
+only out of reset (`sb_ahb_slave`, `sb_regs`), a two-phase handshake since
+commit `cee284c`; and the collector's three-cycle window after a clear
+(`sb_collector`). The last two came with commit `f7e8ff6`, and each has
+bench runs that fail on the RTL before it. Figures
 come from the run named in each row. The bank is signed off: rebuilt on this
 machine from its sources, `signoff run signoff/bank.toml` at commit
 `27cc0bd` gives SIGNOFF PASS (29 passed) with the figures of its earlier
 sign-off.
 
-The tile's figures come from revision A laid out again with the RTL of
-`f7e8ff6` by the flow as it stands (tree stage of `b94edac`, global-route
-stage of `47eb5f9`, repair stage of `efc5cef` with two rounds, slew ECO
-stage of `d563713`), and one full `signoff run signoff/tile.toml -j 11
---record` on it at commit `dac2571` (the run record "Tile: the crossing's flush and the collector's window, laid out again on a rebuilt bank"), 3,143 s. It ends
-SIGNOFF FAIL: 26 checks pass, among them slack (setup +9.9 ps at SS, hold
-+9.6 ps at FF, every check in both modes at every corner), DRC, LVS,
-routing, parasitics, crossings, gate simulation and the clocks' own items
-(clock slew at TT and port skew pass); clocks fails only on its pending
-row, which is removed; electrical fails on slew over 320 ps at every corner
-(8 pins at SS, worst 505.2 ps), which the pending row keyed to SS did not
-cover and which is now keyed to every slew item; IR drop stays open on the
-command's one node a bank. On the same database the scan shift simulation
-passes, flat timing (func setup +9.9 ps, hold +2.1 ps) and `make tile-ir`
-(VDD 0.915%, VSS 1.600%) pass, `make targets` fails only on the IR sum,
-and the gate-level sequences (march, func and stream with the bank's routed
-netlist in all eight places) pass. The
-hand-off is rebuilt from this database, and the pin comparison has run only
-on grid-stage abstracts. Revision B is laid out with the same RTL through
-global route only.
+The tile's figures come from revision A laid out with the RTL of `cee284c`
+by the flow as it stands (tree stage and repair stage of `1231a2d`, with
+two repair rounds, slew ECO stage of `d563713`), and one full `signoff run
+signoff/tile.toml -j 8 --record` on it at commit `1231a2d` (the run record
+"Tile: the flush in one round trip, the tree's delay trim and the row-0
+repair steps"), 3,972 s. It ends SIGNOFF FAIL: 26 checks pass, among them
+slack (setup +44.7 ps at SS, hold +2.9 ps at FF, every check in both modes
+at every corner), DRC, LVS, routing, parasitics, crossings, gate simulation
+and clocks (clock slew at TT and port skew); electrical stays open on slew
+over 320 ps at 3 pins at every corner (worst 469.1 ps), IR drop stays open
+on the command's one node a bank, and levels fails because the bank's
+sign-off at `27cc0bd` counts the top's RTL among its inputs and is older
+than the new crossing (the bank's sign-off was run again afterwards; the
+tile's was not). On the same database the scan shift simulation passes,
+`make targets` fails only on the IR sum, and the hand-off is rebuilt; the
+other own checks are listed below with their results. Revision B is laid
+out with the same RTL through global route only.
 
 | target | requirement | measured | where |
 |---|---|---|---|
 | core clock, bank | 1.0 GHz, SS | setup +2.5 ps, hold +5.3 ps (FF), extracted | the run record "Bank, placement to GDS" |
-| core clock, tile | 1.0 GHz, SS | setup +9.9 ps at SS, hold +9.6 ps at FF, every setup, hold and gating check passing in both modes at every corner (sign-off at `dac2571`) | the run record "Tile: the crossing's flush and the collector's window, laid out again on a rebuilt bank" |
+| core clock, tile | 1.0 GHz, SS | setup +44.7 ps at SS, hold +2.9 ps at FF, every setup, hold and gating check passing in both modes at every corner (sign-off at `1231a2d`) | the run record "Tile: the flush in one round trip, the tree's delay trim and the row-0 repair steps" |
 | fabric clock | 500 MHz | met at placement, crossings over 600 ps inside their 1 ns bound | the run record "Tile placement, revision A" |
-| flat timing across both levels | setup and hold met | PASS on the tile signed off at `dac2571` (211,296 cells): func setup +9.9 ps at SS, hold +2.1 ps at FF, shift +446.8 ps and +2.1 ps, port budgets from the same registers as sign-off | the run record "Tile: the crossing's flush and the collector's window, laid out again on a rebuilt bank" |
+| flat timing across both levels | setup and hold met | PASS on the tile signed off at `1231a2d` (211,780 cells): func setup +14.1 ps at SS, hold +2.1 ps at FF, shift +412.8 ps and +2.1 ps, port budgets from the same registers as sign-off | the run record "Tile: the flush in one round trip, the tree's delay trim and the row-0 repair steps" |
 | ten-pass March C- | at most 2,700 cycles | 2,567 | bench `+test=march` |
 | link throughput | at least 995 accesses per 1,000 cycles | 1,000 | bench `+test=stream` |
 | read latency | at most 9 cycles | 8, checked on every read | bench, all runs; `make targets` |
-| array and functional tests on the signed-off netlists | pass | every bench run passes in sign-off's gate simulation (tile netlist with the banks as RTL, 24 of 24 in the sign-off at `dac2571`); `make gate-tests` on that tile's netlist with the bank's routed netlist in all eight places: march 2,567 cycles, func, and stream 1,000 accesses per 1,000 cycles pass (build 1,117 s, runs 940, 1,395 and 771 s) | the run record "Tile: the crossing's flush and the collector's window, laid out again on a rebuilt bank" |
+| array and functional tests on the signed-off netlists | pass | every bench run passes in sign-off's gate simulation (tile netlist with the banks as RTL, 24 of 24 in the sign-off at `1231a2d`); `make gate-tests` on that tile's netlist with the bank's routed netlist in all eight places: march 2,567 cycles, func, and stream 1,000 accesses per 1,000 cycles pass (build 1,221 s, runs 980, 1,539 and 827 s) | the run record "Tile: the flush in one round trip, the tree's delay trim and the row-0 repair steps" |
 | cells per bank | about 22,000 (ceiling 44,000) | 17,236 standard cells synthesised at `FAIL_LOG_DEPTH` 6 (17,241 with the five SRAMs), 21,577 placed after the tree and repair | the run record "Bank, placement to GDS" |
-| top's own cells | about 18,000 (ceiling 36,000) | 26,167 synthesised from the RTL of `f7e8ff6` (the return chain's 891 OR2 cells in place of 297 OR4), 38,640 on revision A after the tree, hold repair, routing and two post-route repair rounds (the repair stage's report) | the run record "Tile: the return OR chain kept through synthesis, and the request gate's clock", the run record "Tile: the crossing's flush and the collector's window, laid out again on a rebuilt bank" |
-| all cells | about 194,000 | 164,055 standard cells synthesised (8 x 17,236 + 26,167), 164,095 with the 40 SRAMs; the specification (Capacity, cell count) gives why | run records |
+| top's own cells | about 18,000 (ceiling 36,000) | 26,052 synthesised from the RTL of `cee284c` (the return chain's 891 OR2 cells in place of 297 OR4), 39,124 on revision A after the tree, hold repair, routing and two post-route repair rounds | the run record "Tile: the return OR chain kept through synthesis, and the request gate's clock", the run record "Tile: the flush in one round trip, the tree's delay trim and the row-0 repair steps" |
+| all cells | about 194,000 | 163,940 standard cells synthesised (8 x 17,236 + 26,052), 163,980 with the 40 SRAMs; the specification (Capacity, cell count) gives why | run records |
 | bank utilization | 54% | 53.4% routed | the run record "Bank, placement to GDS" |
 | channels between banks | at most 12 um | 11.904 um between columns, 12 um between rows | `flow/tile/floorplan.tcl` |
 | routing layers | bank M1 to M6, top M1 to M7, power M8 and M9 | bank M2 to M6 signal, M6 supply pins; top M2 to M7 signal, M8 and M9 grid | the run record "Bank, placement to GDS", the run record "Tile to detailed route and sign-off" |
-| SLVT share | at most 25% | bank 8.8% routed, tile 9.9% routed and repaired (3,813 of 38,640 cells) | `make targets` on the sign-off at `dac2571`, the run record "Tile: the crossing's flush and the collector's window, laid out again on a rebuilt bank" |
+| SLVT share | at most 25% | bank 8.8% routed, tile 9.3% routed and repaired (3,626 of 39,124 cells) | `make targets` on the sign-off at `1231a2d`, the run record "Tile: the flush in one round trip, the tree's delay trim and the row-0 repair steps" |
 | clock skew and insertion, bank | none stated | skew 57.6 ps, mean insertion 263 ps at SS | the run record "Bank, placement to GDS" |
-| clock skew and insertion, tile | none stated | skew 117.4 ps, mean insertion 813.3 ps at SS (`make targets` on the sign-off at `dac2571`); port skew within 50 ps and clock slew at TT within 60 ps there | the run record "Tile: the crossing's flush and the collector's window, laid out again on a rebuilt bank" |
-| static IR drop | at most 3% per rail, bank and top together | bank 0.37% and 0.37% (of its 0.75% share); top, sign-off's figure VDD 4.13% and VSS 4.18%, each at one node at a bank's centre (sums 4.50% and 4.56%, `make targets` fails), with every other node at or under 1.007% (VDD) and 1.175% (VSS) in the same run (signoff 1.6d, `dac2571`); the own check `make tile-ir`, each bank's current at the vias on its M6 pins: VDD 0.915%, VSS 1.600% (sums 1.283% and 1.974%), PASS, on the same database | the run record "Tile: the crossing's flush and the collector's window, laid out again on a rebuilt bank" |
-| DRC, LVS | no class of error beyond a stock block's | bank clean; tile DRC clean on the 448 windows that sign-off checks, LVS and routing pass (no open or short) | the run record "Tile: the crossing's flush and the collector's window, laid out again on a rebuilt bank" |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (tile, RTL of `f7e8ff6`); 27 of 30, 95% in control (bank) | tile: `make function` at `f7e8ff6`; bank: the run record "Bank, placement to GDS" |
-| coverage | 90% lines and branches | 99.7% lines, 99.4% branches (RTL of `f7e8ff6`) | `make function` at `f7e8ff6` |
+| clock skew and insertion, tile | none stated | skew 138.6 ps, mean insertion 718.9 ps at SS (`make targets` on the sign-off at `1231a2d`; 813.3 ps on the previous layout); port skew within 50 ps and clock slew at TT within 60 ps there | the run record "Tile: the flush in one round trip, the tree's delay trim and the row-0 repair steps" |
+| static IR drop | at most 3% per rail, bank and top together | bank 0.37% and 0.37% (of its 0.75% share); top, sign-off's figure VDD 4.13% and VSS 4.18%, each at one node at a bank's centre (sums 4.50% and 4.56%, `make targets` fails), with every other node at or under 0.945% (VDD) and 1.059% (VSS) in the same run (signoff 1.6d, `1231a2d`); the own check `make tile-ir`, each bank's current at the vias on its M6 pins: VDD 0.915%, VSS 1.600% (sums 1.283% and 1.974%), PASS, on the same database | the run record "Tile: the flush in one round trip, the tree's delay trim and the row-0 repair steps" |
+| DRC, LVS | no class of error beyond a stock block's | bank clean; tile DRC clean on the 448 windows that sign-off checks, LVS and routing pass (no open or short) | the run record "Tile: the flush in one round trip, the tree's delay trim and the row-0 repair steps" |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (tile, RTL of `cee284c`); 27 of 30, 95% in control (bank) | tile: `make function` at `cee284c` and the sign-off at `1231a2d`; bank: the run record "Bank, placement to GDS" |
+| coverage | 90% lines and branches | 99.7% lines, 99.4% branches (RTL of `cee284c`) | `make function` at `cee284c` |
 
 ## Closed and open
 
@@ -82,88 +80,105 @@ Closed:
 
 - The full-size RTL (eight banks, 40 SRAMs, every unit) passes the
   self-checking bench in all twelve runs, with every mutant caught and
-  coverage over 99% (`make function` at `f7e8ff6`). Three sweeps at the
-  tile's ports fail on the RTL before `f7e8ff6` and pass on it: a fabric
+  coverage over 99% (`make function` at `cee284c`). Three sweeps at the
+  tile's ports fail on the RTL before `f7e8ff6` and pass since: a fabric
   reset with `clk` stopped just after the `clk` side takes a request, or with
   `clk` at 2, 4 and 8 ns (end of `+test=reset_ahb`); power-up with `clk` idle
   and an access waiting, over 64 power-up states made from the ports
   (`+test=powerup`); and two poison writes swept against a CLEAR, 144 points
-  (end of `+test=ecc`). The first `clk` domain access after a fabric reset
-  takes up to six wait states more than usual at the rated clocks, as the
-  interface document (Resets) now states; the bench measures 10 to 13
-  against 7 or 8. The bench also covers four cases of a second review of
-  the plan (design review R12 to R15): poison over random data, whole-word
-  partial writes over random power-up contents, a late tag-pipeline reset, and
-  the fabric reset during a code-store write at 20 clock phases.
+  (end of `+test=ecc`). A fourth fails on the RTL of `f7e8ff6` and passes on
+  `cee284c`: 1,040 reads of `clk` domain registers at R to R+12 after fabric
+  resets of one to four edges, over ten clock phases, with the slave idle or
+  a read cut. They take 5 to 8 wait states at R to R+3 (5 to 9 with a read
+  cut) and 5 to 6 from R+4 on, against 5 to 6 usual, within the interface
+  document's four more (Resets). The bench also covers four cases of a
+  second review of the plan (design review R12 to R15): poison over random
+  data, whole-word partial writes over random power-up contents, a late
+  tag-pipeline reset, and the fabric reset during a code-store write at 20
+  clock phases.
 - The bank is signed off: it is routed to GDS with its views for the top
   (LEF, Liberty at three corners each written alone, netlist, GDS), and
   `signoff run signoff/bank.toml`, rebuilt on this machine from its sources,
   gives SIGNOFF PASS at commit `27cc0bd`, every check in both modes
   (the run record "Bank, placement to GDS", the run record "Tile: the crossing's flush and the collector's window, laid out again on a rebuilt bank").
-- The tile (revision A) is laid out again with the RTL of `f7e8ff6`, routed
-  and repaired in two rounds in the routing session, with no router
-  violation after the first route and after each round and no net left
-  without a wire. On that database `signoff run signoff/tile.toml`
-  (signoff 1.6d, commit `dac2571`) passes slack (every check, both modes,
-  every corner), DRC, LVS, routing, parasitics, bench, coverage, mutants,
-  gate simulation, size, design, structure, crossings, equivalence,
-  placement, macros, grid, power, corners, constrained, exceptions and SDC,
-  and every clocks item, clock slew at TT and port skew among them
-  (the run record "Tile: the crossing's flush and the collector's window, laid out again on a rebuilt bank").
+- The tile (revision A) is laid out with the RTL of `cee284c`, routed and
+  repaired in two rounds in the routing session, with no router violation
+  after the first route and after each round and no net left without a
+  wire. On that database `signoff run signoff/tile.toml` (signoff 1.6d,
+  commit `1231a2d`) passes slack (every check, both modes, every corner),
+  DRC, LVS, routing, parasitics, bench, coverage, mutants, gate simulation,
+  size, design, structure, crossings, equivalence, placement, macros, grid,
+  power, corners, constrained, exceptions, SDC and clocks, clock slew at TT
+  and port skew among them (the run record "Tile: the flush in one round
+  trip, the tree's delay trim and the row-0 repair steps"). The mean `clk`
+  insertion at SS is 718.9 ps, within the 730.5 ps of the layout before
+  `f7e8ff6`.
 - The Murphi models of the credit link and the bank pipeline pass
   (`make model`), and the reference model and the generated cases agree
   (`make check-cases`).
 - The scan shift simulation passes every chain of both final netlists: the
   bank's 4 chains, and the tile's 16 chains with the eight bank netlists
-  inside, on the tile laid out with the RTL of `f7e8ff6` (1,013 s). The
-  four-state simulation passes. The bench's march, func and stream runs pass
-  on the same tile netlist with the bank's routed netlist in all eight places
-  (`make gate-tests`). Each own check has been seen to fail on a bad input (the run record "Tile: the crossing's flush and the collector's window, laid out again on a rebuilt bank").
+  inside, on the tile laid out with the RTL of `cee284c` (846 s). The
+  four-state simulation passes on that RTL. The bench's march, func and
+  stream runs pass on the same tile netlist with the bank's routed netlist in
+  all eight places (`make gate-tests`). Each own check has been seen to fail
+  on a bad input (the run record "Tile: the crossing's flush and the
+  collector's window, laid out again on a rebuilt bank").
 - RTL freeze, with the tile outline derived from the routed bank and the
   band's measured wiring (`doc/spec.rst`, RTL freeze and outline). The
   outline is a locked goal of both levels, and `signoff lock` passes.
 - Flat timing across both levels, with the port budgets counted from the
   same registers as in the tile's sign-off, passes on the tile signed off at
-  `dac2571`: func setup +9.9 ps at SS, hold +2.1 ps at FF.
+  `1231a2d`: func setup +14.1 ps at SS, hold +2.1 ps at FF.
 - `make handoff` builds the hand-off views of the bank and of revision A from
   their final databases, with an SDC for each mode and corner that stands
-  alone, and fails for revision B, which has none yet. Both were rebuilt
-  from the databases signed off at `27cc0bd` (bank) and `dac2571` (tile);
-  every SDC reads back in plain `sta`.
+  alone, and fails for revision B, which has none yet. The tile's was
+  rebuilt from the database signed off at `1231a2d`, the bank's from the one
+  signed off at `27cc0bd`; every SDC reads back in plain `sta`.
 - Revision B is a switch of the same flow (`make tile-b`) with its own
-  sign-off configuration; it is laid out with the RTL of `f7e8ff6` through
-  global route (the run record "Tile: the crossing's flush and the collector's window, laid out again on a rebuilt bank"), and the pin comparison passes on
-  floorplan-stage abstracts of both revisions.
+  sign-off configuration; it is laid out with the RTL of `cee284c` through
+  global route (the run record "Tile: the flush in one round trip, the
+  tree's delay trim and the row-0 repair steps"), and the pin comparison
+  passes on floorplan-stage abstracts of both revisions.
 
 Open (each sign-off miss stands in `signoff/pending` with its figure and cause):
 
-- Slew exceeds 320 ps at every corner in both modes: 8 pins at SS (worst
-  `u_column0/wire18542/A`, 505.2 ps), 6 at TT and FF. The first repair round
-  put wire buffers on the long nets from the band's `row0_repeater` buffers
-  to the row-0 columns, legalisation moved them 36 to 52 um, and each is now
-  fed by 111 to 112 um of wire; the second round left them, and the slew ECO
-  left their drivers at SLVT with no faster cell of the same footprint. The
-  previous layout had 1 pin over, at 321.6 ps. The pending row was keyed to
-  the SS items only, so this sign-off ended FAIL rather than OPEN; it is now
-  keyed to every slew item (the run record "Tile: the crossing's flush and the collector's window, laid out again on a rebuilt bank").
+- Slew exceeds 320 ps at every corner in both modes on 3 pins: 469.1 ps at
+  SS at `u_column0/wire19273/A`, 461.8 ps at TT, 458.2 ps at FF. Each is a
+  wire buffer on the band's floor fed by 112 um of wire from a row-0
+  repeater (now a BUFx12f at SLVT) below the row-1 bank. The repair stage now
+  sizes such repeaters and keeps the buffers on the straight line instead of
+  36 to 52 um aside, which took the count from 8 to 3 and the worst from
+  505.2 ps, but a 112 um drop is still more than the repeater drives within
+  the limit. The layout before `f7e8ff6` had 1 pin at 321.6 ps (the run
+  record "Tile: the flush in one round trip, the tree's delay trim and the
+  row-0 repair steps").
 - IR drop. Sign-off's command hangs each bank's power on one node at the
-  bank's centre (item marked `tool:`): VDD 4.13% and VSS 4.18% there in the
-  sign-off at `dac2571`, as in every sign-off before it, while every other
-  one of its 1,988,700 nodes a rail stays at or under 1.007% (VDD) and
-  1.175% (VSS). `make targets` sums that figure and fails. The own check
-  `make tile-ir` stands in, with each bank's current drawn at the vias on its
-  M6 supply pins, and passes on the same database: VDD 0.915% and VSS
-  1.600% (sums with the bank 1.283% and 1.974%).
-- The tile's clock tree: insertion 813.3 ps and skew 117.4 ps at SS
-  (`make targets` on the sign-off at `dac2571`), over the specification's
-  insertion target of about 500 ps: the tree builder balances the top's
-  registers against the banks' internal clock latency and the clock gates'
-  subtrees with chains of delay buffers. Hold repair in the tree stage
-  adds 5,048 and 67 buffers on A, and 5,181 and 311 on B.
-- Revision B is laid out with the RTL of `f7e8ff6` through global route
-  only: setup -0.3 ps (`u_bist/u_regs/start` into the sequencer's `uir`, on
-  placement estimates), hold +10.0 ps, overflow 167; A had +4.1 ps, +9.3 ps
-  and 201 at the same stage. B is not routed. An earlier setup miss of B at
+  bank's centre (item marked `tool:`, tried again): VDD 4.13% and VSS 4.18%
+  there in the sign-off at `1231a2d`, as in every sign-off before it, while
+  every other one of its 1,988,309 nodes a rail stays at or under 0.945%
+  (VDD) and 1.059% (VSS). `make targets` sums that figure and fails. The own
+  check `make tile-ir` stands in, with each bank's current drawn at the vias
+  on its M6 supply pins, and passes on the same database: VDD 0.915% and
+  VSS 1.600% (sums with the bank 1.283% and 1.974%).
+- The tile's sign-off at `1231a2d` fails its `levels` item: the bank's
+  configuration counts the top's RTL among its inputs, so the bank's
+  sign-off at `27cc0bd` was older than the new crossing. The bank's sign-off
+  was run again afterwards at `1231a2d` into its own folder; the tile's was
+  not.
+- The tile's clock tree: insertion 718.9 ps and skew 138.6 ps at SS
+  (`make targets` on the sign-off at `1231a2d`), over the specification's
+  insertion target of about 500 ps. The tree builder balances the top's
+  registers against the banks' whole internal latency and the clock gates'
+  subtrees with chains of delay buffers; the tree stage now trims those
+  chains as far as the smallest bank lead allows (92 ps), which on this
+  layout was nothing, since the row-0 banks' pins are reached late through
+  their buffers on the band's floor. Hold repair in the tree stage adds
+  4,499 and 561 buffers on A.
+- Revision B is laid out with the RTL of `cee284c` through global route
+  only: setup -2.1 ps, hold +6.3 ps (placement estimates), overflow 231; A
+  had -3.4 ps, -2.3 ps and 220 at the same stage. B is not routed. An
+  earlier setup miss of B at
   global route (-27.4 ps, hold buffers ahead of a fork into the entry gates'
   enables) is gone since the tree stage moves such loads ahead of their
   hold buffers (the run record "Tile: revision A routed with BUFx12f leaves,
@@ -185,7 +200,7 @@ Open (each sign-off miss stands in `signoff/pending` with its figure and cause):
   repeater rows, the clock tree's structure and the layer reserves, through
   global route").
 - The pin comparison has not been run on final views: revision B has none.
-- The top's own cell count, 26,167, is above the estimate of 18,000 (and
+- The top's own cell count, 26,052, is above the estimate of 18,000 (and
   under the ceiling). The request queue and the code stores take most of it.
 - Two weaknesses of the bench. At the specified clocks a START written over
   AHB as early as the pins allow, over four `hclk` phases and three leads, is
@@ -198,22 +213,18 @@ Open (each sign-off miss stands in `signoff/pending` with its figure and cause):
   single read that refuses START, with the read one edge later dropped
   (`+test=func`). A refusal judged one edge off at both ends would pass.
 - The code-store sweep of the fabric-reset case (R15), at the rated clocks,
-  passes on the crossing from before that fix too; the sweeps with `clk`
-  stopped or slowed are the ones that fail on the earlier RTL. Six mutants
-  of our own in the changed lines survive every run: each of the four idle
-  terms of `x_flushed`, which the equal synchroniser depths and the `hclk`
-  round trip cover in zero-delay simulation; `core_ready` held while an access
-  is captured, which only delays the ERROR by one `clk` cycle; and `x_rdata`
-  loaded on `captured` rather than on execution, since it is read only while
-  `x_ack` is high. With mutant seed 2 the launch condition stuck at one
-  survives, since it only reloads the same payload. The bench reads POISON
-  40 cycles after the last request, because the interface document gives no
-  delay for it after a poison write.
+  passes on the crossing from before `f7e8ff6` too; the sweeps with `clk`
+  stopped or slowed are the ones that fail on that RTL. Our own mutants of
+  the four-phase flush (six survived, among them each of the four idle
+  terms of `x_flushed`) have not been run again on the two-phase handshake
+  of `cee284c`, so its idle terms have no mutant result of their own; the
+  command's mutants (30 of 30, 20 of 20) drew none of them. The bench reads
+  POISON 40 cycles after the last request, because the interface document
+  gives no delay for it after a poison write.
 - The build folder was lost with its machine three times. Each time every
-  level was rebuilt from committed sources; this time the bank was rebuilt
-  at eight threads (the signed-off bank was built at six) and passes its
-  sign-off with the same figures, and the tile was laid out again with the
-  RTL of `f7e8ff6`.
+  level was rebuilt from committed sources; the bank in use was rebuilt at
+  eight threads (the first signed-off bank was built at six) and passes its
+  sign-off with the same figures.
 - The design is not signed off.
 
 ## Building and testing
@@ -230,7 +241,7 @@ OpenROAD, Verilator, KLayout, Python 3, and `rumur` for the protocol models
 | `make cases`, `make check-cases` | regenerate or check `tests/cases/` from `model/gen_cases.py` |
 | `make bench`, `make mutants` | the bench and the mutants through `signoff` |
 | `make bank`, `make tile`, `make tile-b` | each level to GDS and views, one database per stage under `build/` (`tile-b` is revision B, in `build/tile_b/`) |
-| `make -f flow/Makefile tile-eco` | the detailed route of the global route's database and, in the same session, up to two rounds of post-route repair (slew, setup, hold on the extracted wires), each followed by a detailed route of the changed nets |
+| `make -f flow/Makefile tile-eco` | the detailed route of the global route's database and, in the same session, up to two rounds of post-route repair (row-0 repeaters over the slew target sized up, then slew, setup, hold on the extracted wires, with new cells over a bank moved past its edge), each followed by a detailed route of the changed nets |
 | `make -f flow/Makefile tile-vt` | the slew ECO on the repaired database: a driver still over the slew limit gets the same cell at the next faster threshold (same footprint and pins, no wire changed); fill and views take this database (`TILE_FINAL_SOURCE=5_3_vt`) |
 | `make -k signoff` | both levels from their sources, each level's full `signoff run`, then the own checks (hours) |
 | `make scan-sim`, `make xsim`, `make gate-tests`, `make flat-timing`, `make targets`, `make targets-b`, `make tile-ir`, `make pin-compare` | the own checks, below |
@@ -266,7 +277,7 @@ corrected. On revision A's final netlist all three pass (march 2,567 cycles,
 stream 1,000 accesses per 1,000 cycles), after a 76-minute build and 124
 minutes of runs (the run record "Gate-level test sequences on the final netlists"), and on the routed and repaired
 tile's final netlist again with the same cycle counts, after a 49-minute
-build and 123 minutes of runs (the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds"), and on the tile laid out with the RTL of `f7e8ff6`, after a 19-minute build and 52 minutes of runs (the run record "Tile: the crossing's flush and the collector's window, laid out again on a rebuilt bank"). With `ret_data[5]` tied low in a
+build and 123 minutes of runs (the run record "Tile: the repaired tile signed off, stray clock sinks, and repair in rounds"), on the tile laid out with the RTL of `f7e8ff6`, after a 19-minute build and 52 minutes of runs (the run record "Tile: the crossing's flush and the collector's window, laid out again on a rebuilt bank"), and on the tile laid out with the RTL of `cee284c`, after a 20-minute build and 56 minutes of runs (the run record "Tile: the flush in one round trip, the tree's delay trim and the row-0 repair steps"). With `ret_data[5]` tied low in a
 copy of the tile netlist, the stream run fails from edge 573.
 
 `make xsim` simulates the RTL with the kit's SRAM models, whose contents start
@@ -274,7 +285,7 @@ unknown. Both resets are asserted from power-up (`rst_n` for the least allowed
 eight cycles), every input that the interface document leaves unused is X, and
 all eleven outputs of `sb_tile` must keep their specified reset values and be
 known in every cycle for 400 cycles after release (`ahb_hrdata` at the end of
-each OKAY read). The RTL passes in 17 s. Note that an `if` on an unknown
+each OKAY read). The RTL of `cee284c` passes in 6 s. Note that an `if` on an unknown
 condition takes its else branch in RTL, so an X that reaches only such a
 condition is not seen.
 
