@@ -233,6 +233,11 @@ beside it. It ends::
        crossings, equivalence, constrained, exceptions, sdc, power
        (283.4 mW), corners and the rest
 
+The bank's sign-off was then run again (``signoff run signoff/bank.toml -j
+4``, at commit ``1231a2d``, 07:49 to 08:23 UTC) and ends ``SIGNOFF PASS
+bank: 29 passed`` with its earlier figures (setup +2.5 ps, hold +5.3 ps,
+34.4 mW). The tile's sign-off was not run again after it.
+
 Own checks on the same database: ``make scan-sim`` PASS, 16 of 16 tile
 chains and 4 of 4 bank chains (846 s); ``make targets`` 13 of 14 lines
 pass or report, the IR sum fails on sign-off's figure (VDD 4.499%, VSS
@@ -304,5 +309,7 @@ What is open
   through their buffers on the band's floor.
 - The tile's ``levels`` item fails until the tile is signed off again after
   the bank's new sign-off.
+- The clean-clone CI run (``.ci/run`` with an empty home) passed 8 of 8 at
+  ``6e3daad``.
 - Revision B is not routed. The own mutants of the flush were not run
   again on the new handshake.

@@ -44,8 +44,8 @@ and clocks (clock slew at TT and port skew); electrical stays open on slew
 over 320 ps at 3 pins at every corner (worst 469.1 ps), IR drop stays open
 on the command's one node a bank, and levels fails because the bank's
 sign-off at `27cc0bd` counts the top's RTL among its inputs and is older
-than the new crossing (the bank's sign-off was run again afterwards; the
-tile's was not). On the same database the scan shift simulation passes,
+than the new crossing (the bank's sign-off was run again afterwards and
+passes; the tile's was not). On the same database the scan shift simulation passes,
 `make targets` fails only on the IR sum, and the hand-off is rebuilt; the
 other own checks are listed below with their results. Revision B is laid
 out with the same RTL through global route only.
@@ -164,8 +164,8 @@ Open (each sign-off miss stands in `signoff/pending` with its figure and cause):
 - The tile's sign-off at `1231a2d` fails its `levels` item: the bank's
   configuration counts the top's RTL among its inputs, so the bank's
   sign-off at `27cc0bd` was older than the new crossing. The bank's sign-off
-  was run again afterwards at `1231a2d` into its own folder; the tile's was
-  not.
+  was run again afterwards at `1231a2d` and gives SIGNOFF PASS (29 passed,
+  setup +2.5 ps, hold +5.3 ps, 34.4 mW, as before); the tile's was not.
 - The tile's clock tree: insertion 718.9 ps and skew 138.6 ps at SS
   (`make targets` on the sign-off at `1231a2d`), over the specification's
   insertion target of about 500 ps. The tree builder balances the top's
