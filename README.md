@@ -28,9 +28,9 @@ commit `cee284c`; and the collector's three-cycle window after a clear
 (`sb_collector`). The last two came with commit `f7e8ff6`, and each has
 bench runs that fail on the RTL before it. Figures
 come from the run named in each row. The bank is signed off: rebuilt on this
-machine from its sources, `signoff run signoff/bank.toml` at commit
-`27cc0bd` gives SIGNOFF PASS (29 passed) with the figures of its earlier
-sign-off.
+machine from its sources, `signoff run signoff/bank.toml` gives SIGNOFF
+PASS (29 passed) with the figures of its earlier sign-off, at commit
+`27cc0bd` and again at `1231a2d`.
 
 The tile's figures come from revision A laid out with the RTL of `cee284c`
 by the flow as it stands (tree stage and repair stage of `1231a2d`, with
