@@ -236,7 +236,9 @@ beside it. It ends::
 The bank's sign-off was then run again (``signoff run signoff/bank.toml -j
 4``, at commit ``1231a2d``, 07:49 to 08:23 UTC) and ends ``SIGNOFF PASS
 bank: 29 passed`` with its earlier figures (setup +2.5 ps, hold +5.3 ps,
-34.4 mW). The tile's sign-off was not run again after it.
+34.4 mW). The tile's sign-off was not run again after it; its ``levels``
+check run alone (``--only levels``) then passes the bank item, so no pending
+row is kept for it.
 
 Own checks on the same database: ``make scan-sim`` PASS, 16 of 16 tile
 chains and 4 of 4 bank chains (846 s); ``make targets`` 13 of 14 lines

@@ -165,7 +165,9 @@ Open (each sign-off miss stands in `signoff/pending` with its figure and cause):
   configuration counts the top's RTL among its inputs, so the bank's
   sign-off at `27cc0bd` was older than the new crossing. The bank's sign-off
   was run again afterwards at `1231a2d` and gives SIGNOFF PASS (29 passed,
-  setup +2.5 ps, hold +5.3 ps, 34.4 mW, as before); the tile's was not.
+  setup +2.5 ps, hold +5.3 ps, 34.4 mW, as before), and the tile's `levels`
+  item alone (`signoff run signoff/tile.toml --only levels`) now passes its
+  bank item; the tile's full sign-off has not been run again.
 - The tile's clock tree: insertion 718.9 ps and skew 138.6 ps at SS
   (`make targets` on the sign-off at `1231a2d`), over the specification's
   insertion target of about 500 ps. The tree builder balances the top's
